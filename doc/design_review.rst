@@ -1,0 +1,126 @@
+=======================
+krill-ofe Design Review
+=======================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by readers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could show with
+a failing case. A second reading of the plan and the requirements added cases 10 to 13. The findings are listed
+below with the fix now in the Specification and the test or run that covers each. A fix whose test has not yet run
+is marked open in the last column, and the README lists it.
+
+2 Findings
+==========
+
+The table gives each finding with its failing case, severity, fix and coverage.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A TDR update starts MBIST on the flow banks during level-0 sweeps. ``A_BIST_EN`` rises while ``A_MEN`` is high,
+       the lanes read March data and the tile's flow leaves wrong with no error.
+     - serious
+     - A run starts only while the sequencer is idle with no beat accepted. ``s_tile_tready`` is low while MBIST owns
+       the macros. A request during processing is refused and flagged. The wrappers hold both enables low around
+       every ``A_BIST_EN`` change.
+     - testbench run ``mbist``: request mid-tile, refused and flagged, flow equal to the model's, then a run from
+       idle that passes
+   * - 2
+     - A group finishes and run stays 1. ``rst_n`` clears the run synchronizer, and on release the synchronized run
+       rises and March C- overwrites the memories while the first pair loads.
+     - serious
+     - A start is a rising edge of the synchronized run, with the synchronizer and its edge-history flop reset to 1.
+       Run must be written 0 and then 1.
+     - testbench run ``mbist``: run held at 1 across ``rst_n``, then a pair whose flow equals the model's and no new
+       done in the TDR
+   * - 3
+     - A failing group ends and ``rst_n`` clears done and fail together while the TCK copy of done is still 1, so a
+       capture shows done with no fail bit. Or run is held at 1 and only the group changes, and the capture shows
+       done with clear fail bits for macros never tested.
+     - serious
+     - The fail bits, the tested group and the refusal flag are copied into TCK flops on the rising edge of the
+       synchronized done and the capture reads that copy. A group change while run is 1 starts nothing.
+     - testbench run ``mbist``: reset in the done window; sign-off fault with a stuck data bit in one macro that
+       fails the run and names that macro
+   * - 4
+     - The residual c needs 17 bits over the flow range (21 in this number format). With 8-bit fields an edge with
+       Ix = 64 moving 2.5 px clips c and the data term settles at 2.0 px.
+     - moderate
+     - Store a = Ix n, b = Iy n and e = c n with n = 1 / sqrt(alpha^2 + Ix^2 + Iy^2) in 9, 9 and 14 bits, and update
+       with t = a ubar + b vbar + e.
+     - model end-point error against floating-point Horn-Schunck on tiles with flows of several pixels; testbench
+       bit-exact comparison with the model
+   * - 5
+     - MBIST on all eight flow banks draws 507 pJ a cycle against the east column's 325 pJ at the functional peak, and
+       frame 1 with both coefficient banks 1.74 times the west column's load.
+     - moderate
+     - Three groups: flow copy 0 with frame 1 and coefficient bank 0; copy 1 with coefficient bank 1 and frame-2
+       banks 0 and 1; frame-2 banks 2 and 3.
+     - MBIST power by macro column on the final netlist against the functional peak (open until the first full
+       sign-off run)
+   * - 6
+     - Frame 1's last pyramid word is written about 4 cycles after its last read and the first output beat leaves
+       about 4 cycles after its read, so 400 and 1,024 cycles are not ceilings.
+     - moderate
+     - Fill and drain allowances on load, pyramid and output; 13,092 cycles with four lanes, 18,468 with two.
+     - testbench run ``workload``: ``tile_cycles`` and the phase counts against the budget
+   * - 7
+     - With the next pair's load overlapping the current pair's last sweeps, its pyramid ends about 2,200 cycles
+       before the current output's last beat, and its first warp would write the result copy and both coefficient
+       banks while they are still read.
+     - moderate
+     - The next pair's first warp waits until the output has read its last flow word.
+     - testbench run ``workload``: four pairs back to back, every flow equal to the model's
+   * - 8
+     - Two 416.64 um frame-2 banks side by side in an 834 um column leave 0.72 um, and 784.48 um flow banks in a
+       785 um column leave 0.52 um, so the planned halos did not fit.
+     - moderate
+     - West column 860 um, east column 800 um, spine about 740 um; halos only on pin edges and toward the spine.
+     - CI floorplan check and ``signoff run --early`` on the placed database
+   * - 9
+     - The macros need about 1 ns of input hold at the slow corner against about 0.4 ns of launch clock-to-output, so
+       about 1,100 launch nets need delay cells, and the placed count reaches 34,000 to 36,000.
+     - moderate
+     - Macro clock pins about 0.5 ns ahead of their registers; hold padding counted in the estimate. Every wrapper
+       register is reset from the core reset, so no tie cells are needed on them.
+     - cell counts of synthesis and placement in the runs table; macro-input hold after the clock tree (open until
+       the clock tree is built)
+   * - 10
+     - A group passes and done is 1 in both domains. The tester writes run 0 and then 1 and stops TCK during the test.
+       The core clears done at the start and sets it again later, TCK sees no edge in between, so the old pass bits
+       are shown for the new run. A refused run looks the same.
+     - serious
+     - The core clears done whenever the synchronized run is 0, and the tester keeps run at 1 while it polls. The
+       TCK domain shows done only once the new fail bits are copied. Refusal is a TDR field and completes the request.
+     - testbench run ``mbist``: retest with TCK stopped during the test; refused request shows refused
+   * - 11
+     - rst_n alone is pulsed after 200 beats of a pair and the DMA sends the remaining 312 beats with tlast. A block
+       that only counts beats joins them to the next pair and every later pair is split at the wrong place.
+     - serious
+     - tlast always ends a pair. A short pair is discarded and flagged. If beat 512 lacks tlast, every beat through
+       the next tlast is discarded. A discarded pair produces no flow beats.
+     - testbench run ``framing``: mid-pair core reset with the old pair's tail sent, then a good pair
+   * - 12
+     - A power window taken from the finest level's first sweep to its last includes a 2,064-cycle warp pass with
+       idle lanes, so the average understates the peak by about 13% and IR and EM pass without their margin.
+     - moderate
+     - The window is only the four sweeps after the finest level's second warp pass, in the sustained workload.
+     - ``FIGURE peak_from_ns`` and ``peak_to_ns`` of run ``workload``, used by the power check
+   * - 13
+     - With load overlap, a new alpha squared written during the current pair is sampled by the next pair's first
+       beat while the current pair's last pixels are still in the coefficient pipeline, so they are normalised with
+       the next pair's value.
+     - moderate
+     - The parameters sampled at a pair's first beat are held in a pending copy and become active only when that
+       pair's first warp pass starts.
+     - testbench run ``registers``: ALPHA2 written during a pair, both pairs' flow against vectors of their own alpha
+       squared
