@@ -78,6 +78,9 @@ low in the following cases:
 - while a received pair waits for the processing of the previous pair to finish.
 
 The next pair can therefore be received while the current pair runs its last four sweeps and sends its flow.
+``s_tile_tready`` is low for at least one cycle after every beat with tlast. A write that clears ENABLE reaches
+``s_tile_tready`` one cycle after its acknowledge cycle, so a beat offered in the cycle just after the acknowledge can
+still start a pair.
 
 3.3 Framing
 -----------
@@ -164,9 +167,12 @@ its warp passes, sweeps or output, MBIST while memory BIST owns the memories and
 for processing.
 
 PAIR_CYCLES counts from the cycle in which the pair's first beat is accepted to the cycle in which its last flow beat
-is taken, both included, and saturates at 2^32 - 1. LOAD_CYCLES holds the load and pyramid counts of the last pair
-that entered processing, where the load runs from the first beat accepted to the last frame write. The phase counts
-of a pass run from its start to its done.
+is taken, both included, and saturates at 2^32 - 1. Because the next pair is received while the current one is
+processed, PAIR_CYCLES exceeds the interval between pairs in sustained operation. LOAD_CYCLES holds the load and
+pyramid counts of the last pair that entered processing. The load runs from the first beat accepted to the last frame
+write, and its field saturates at 0xFFFF. Every phase count includes both its start cycle and its done cycle.
+WARP_CYCLES and SWEEP_CYCLES are 16-bit sums, zero-extended. OUTPUT_CYCLES runs from the output start to the last
+flow beat taken and saturates at 2^32 - 1.
 
 5.3 Parameters
 --------------

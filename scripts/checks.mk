@@ -1,0 +1,142 @@
+# ============================================================================
+# checks.mk
+# Sign-off checks of the project's own, and their faults
+# ============================================================================
+
+CHECKS_PYTHON   ?= python3
+CHECKS_OPENROAD ?= openroad -no_init -exit
+CHECKS_WORK     ?= /var/cache/krill-ofe/work/checks
+CHECK_ODB       ?= build/krill_ofe/final.odb
+CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
+CHECK_NETLIST   ?= build/krill_ofe/final.v
+SIGNOFF_OUT     ?= build/signoff/krill_ofe
+MBIST_POWER     ?= build/signoff/krill_ofe_mbist/power/instances.tsv
+
+OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
+OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+# Every check runs even after one has failed, and the target fails if any did.
+own-checks:
+	@passed=0; failed=0; missed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$missed"; exit 1; fi
+
+own-checks-faults:
+	@passed=0; failed=0; missed=""; \
+	for check in $(OWN_FAULTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	echo "own-checks-faults: $$passed passed, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$missed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-insertion:
+	INSERTION_ODB=$(CHECK_ODB) INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics \
+	INSERTION_WORK=$(CHECKS_WORK)/insertion \
+	  $(CHECKS_OPENROAD) scripts/check_insertion.tcl
+
+check-em:
+	$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(SIGNOFF_OUT)/ir \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv --mbist-power $(MBIST_POWER) --work $(CHECKS_WORK)/em
+
+check-ir:
+	$(CHECKS_PYTHON) scripts/check_ir.py --report $(SIGNOFF_OUT)/report.json --odb $(CHECK_ODB)
+
+check-scan-shift:
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/scan_shift
+
+check-four-state:
+	$(CHECKS_PYTHON) scripts/check_four_state.py --root . --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/four_state
+
+# The routed database is measured too once it exists.
+check-outline:
+	OUTLINE_ODB=$(CHECK_PLACE_ODB) $(CHECKS_OPENROAD) scripts/check_outline.tcl
+	@if [ -f $(CHECK_ODB) ]; then \
+	  OUTLINE_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) scripts/check_outline.tcl; \
+	else echo "Outline of $(CHECK_ODB): not built, not measured"; fi
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each fault target runs its check on a damaged copy in the scratch folder and
+# passes only when the check fails with the expected finding. Arguments: the
+# command, its log and the finding.
+define expect_failure
+	@mkdir -p $(dir $(strip $(2)))
+	@if $(1) > $(strip $(2)) 2>&1; then cat $(strip $(2)); echo "FAULT MISSED: the check passed on a bad input"; exit 1; fi
+	@if ! grep -Eq '$(strip $(3))' $(strip $(2)); then cat $(strip $(2)); echo "FAULT MISSED: no '$(strip $(3))'"; exit 1; fi
+	@grep -E '$(strip $(3))' $(strip $(2)) | head -3
+	@echo "fault found as expected, see $(strip $(2))"
+endef
+
+FAULT_WORK = $(CHECKS_WORK)/faults
+
+check-insertion-fault:
+	@mkdir -p $(FAULT_WORK)/insertion/sdc $(FAULT_WORK)/insertion/no_spef
+	FAULT_SOURCE=$(CHECK_ODB) FAULT_COPY=$(FAULT_WORK)/insertion/delay.odb \
+	  $(CHECKS_OPENROAD) tests/faults/insertion_delay_chain.tcl
+	$(call expect_failure,INSERTION_ODB=$(FAULT_WORK)/insertion/delay.odb INSERTION_SPEF=$(FAULT_WORK)/insertion/no_spef \
+	  INSERTION_WORK=$(FAULT_WORK)/insertion/delay INSERTION_MODES=func INSERTION_CORNERS=slow \
+	  $(CHECKS_OPENROAD) scripts/check_insertion.tcl,$(FAULT_WORK)/insertion/delay.log,clock pins over 3.0 ns)
+	cat constraints/krill_ofe_func.sdc tests/faults/insertion_clock_slew.sdc > $(FAULT_WORK)/insertion/sdc/krill_ofe_func.sdc
+	$(call expect_failure,INSERTION_ODB=$(CHECK_ODB) INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics \
+	  INSERTION_SDC=$(FAULT_WORK)/insertion/sdc/krill_ofe_%s.sdc INSERTION_WORK=$(FAULT_WORK)/insertion/slew \
+	  INSERTION_MODES=func $(CHECKS_OPENROAD) scripts/check_insertion.tcl,$(FAULT_WORK)/insertion/slew.log,over the clock-path slew limit)
+
+check-em-fault:
+	$(CHECKS_PYTHON) tests/faults/em_hot_via.py $(SIGNOFF_OUT)/ir $(FAULT_WORK)/em/ir
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(FAULT_WORK)/em/ir \
+	  --work $(FAULT_WORK)/em/work,$(FAULT_WORK)/em/check.log,FAIL: VDD (Via|TopVia).* of the derated limit)
+
+check-ir-fault:
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_ir.py --report tests/faults/ir_over_target.json \
+	  --odb none,$(FAULT_WORK)/ir/check.log,FAIL: VDD: .* over 2.0%)
+
+check-scan-shift-fault:
+	@mkdir -p $(FAULT_WORK)/scan_shift
+	$(CHECKS_PYTHON) tests/faults/scan_enable_cut.py $(CHECK_NETLIST) $(FAULT_WORK)/scan_shift/enable_cut.v
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(FAULT_WORK)/scan_shift/enable_cut.v \
+	  --work $(FAULT_WORK)/scan_shift/enable_cut,$(FAULT_WORK)/scan_shift/enable_cut.log,FAIL: chain [0-9]+: [0-9]+ wrong)
+
+# The stand-in chains serve until the flow writes a stitched netlist: the
+# good one must pass, the two broken ones must fail.
+check-scan-shift-synthetic:
+	@mkdir -p $(FAULT_WORK)/synthetic
+	$(CHECKS_PYTHON) tests/faults/scan_chain_synthetic.py $(FAULT_WORK)/synthetic/good.v
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(FAULT_WORK)/synthetic/good.v --work $(FAULT_WORK)/synthetic/good
+	$(CHECKS_PYTHON) tests/faults/scan_chain_synthetic.py $(FAULT_WORK)/synthetic/enable.v --fault enable
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(FAULT_WORK)/synthetic/enable.v \
+	  --work $(FAULT_WORK)/synthetic/enable,$(FAULT_WORK)/synthetic/enable.log,FAIL: chain 6: [0-9]+ wrong)
+	$(CHECKS_PYTHON) tests/faults/scan_chain_synthetic.py $(FAULT_WORK)/synthetic/open.v --fault open
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(FAULT_WORK)/synthetic/open.v \
+	  --work $(FAULT_WORK)/synthetic/open,$(FAULT_WORK)/synthetic/open.log,FAIL: chain 5: .* reaches 0)
+
+check-four-state-fault:
+	@rm -rf $(FAULT_WORK)/four_state/copy
+	@mkdir -p $(FAULT_WORK)/four_state/copy
+	cp -r rtl design.json $(FAULT_WORK)/four_state/copy/
+	patch -s -d $(FAULT_WORK)/four_state/copy -p1 < tests/faults/four_state_no_reset.patch
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FAULT_WORK)/four_state/copy --rtl-only \
+	  --work $(FAULT_WORK)/four_state/work,$(FAULT_WORK)/four_state/check.log,FAIL: rtl: .* unknown in)
+
+check-outline-fault:
+	@mkdir -p $(FAULT_WORK)/outline
+	FAULT_SOURCE=$(CHECK_PLACE_ODB) FAULT_COPY=$(FAULT_WORK)/outline/wide.odb \
+	  $(CHECKS_OPENROAD) tests/faults/outline_wide_die.tcl
+	$(call expect_failure,OUTLINE_ODB=$(FAULT_WORK)/outline/wide.odb \
+	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,$(FAULT_WORK)/outline/check.log,outline ratio .* from 3:2)
