@@ -260,7 +260,10 @@ synchronizers, the reset synchronizer and the TCK-domain flops are not scanned.
 
 Full scan uses eight chains stitched by placement. The clock gates are ``sg13g2_slgcp_1`` behind ``ofe_clock_gate``
 with the test enable on ``scan_en``. The gated units are the relaxation lanes, the warp and coefficient units, the
-pyramid builder and the MBIST controller, and each macro's ``A_BIST_CLK``.
+pyramid builder and the MBIST controller, and each macro's ``A_BIST_CLK``. Every gate is also held open while the core
+reset is asserted, so that each gated flop sees its reset on a clock edge as well. A simulation from a random start
+holds ``reset_n`` low from time zero with no falling edge, and a closed gate would then leave its domain unreset. The
+BIST clocks therefore run during a core reset, while ``A_BIST_EN`` is held low.
 
 Memory BIST runs March C- at 115 MHz through each macro's BIST port with solid and checkerboard backgrounds, one
 operation a cycle on every macro of the selected group. The macros are tested in three groups so that no macro

@@ -298,23 +298,34 @@ module krill_ofe (
   // Clock gates
   // ==========================================================================
 
+  // The gates stay open while the core reset is asserted, so that every
+  // gated flop also sees its reset on a clock edge when reset_n is low from
+  // power-up without a falling edge.
+  logic pyramid_gate_enable;
+  logic warp_gate_enable;
+  logic relax_gate_enable;
+
+  assign pyramid_gate_enable = pyramid_clock_enable | ~reset_n;
+  assign warp_gate_enable    = warp_clock_enable | ~reset_n;
+  assign relax_gate_enable   = relax_clock_enable | ~reset_n;
+
   ofe_clock_gate u_pyramid_clock_gate (
     .clk         (clk),
-    .enable      (pyramid_clock_enable),
+    .enable      (pyramid_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (pyramid_clk)
   );
 
   ofe_clock_gate u_warp_clock_gate (
     .clk         (clk),
-    .enable      (warp_clock_enable),
+    .enable      (warp_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (warp_clk)
   );
 
   ofe_clock_gate u_relax_clock_gate (
     .clk         (clk),
-    .enable      (relax_clock_enable),
+    .enable      (relax_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (relax_clk)
   );

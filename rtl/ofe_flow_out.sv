@@ -149,9 +149,16 @@ module ofe_flow_out (
       read_ptr  <= 3'd0;
       fill      <= 3'd0;
     end else begin
+      // Decode the write slot rather than shift by a variable offset. Yosys
+      // writes that shift as a part-select with a negative base, and the
+      // netlist simulation in Verilator loses every write above slot 0.
+      for (int k = 0; k < DEPTH; k++) begin
+        if (push && write_ptr == 3'(k)) begin
+          entries[64*k +: 64] <= arrived_data;
+        end
+      end
       if (push) begin
-        entries[64*write_ptr +: 64] <= arrived_data;
-        write_ptr                   <= (write_ptr == 3'(DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
+        write_ptr <= (write_ptr == 3'(DEPTH - 1)) ? 3'd0 : write_ptr + 3'd1;
       end
       if (pop) begin
         read_ptr <= (read_ptr == 3'(DEPTH - 1)) ? 3'd0 : read_ptr + 3'd1;

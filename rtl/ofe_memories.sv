@@ -79,9 +79,16 @@ module ofe_memories (
     .sync_out (run_sync)
   );
 
+  // Every gate is open while the core reset is asserted, as in the top.
+  logic       mbist_gate_enable;
+  logic [2:0] group_gate_enable;
+
+  assign mbist_gate_enable = mbist_clock_enable | ~reset_n;
+  assign group_gate_enable = group_clock_enable | {3{~reset_n}};
+
   ofe_clock_gate u_mbist_clock_gate (
     .clk         (clk),
-    .enable      (mbist_clock_enable),
+    .enable      (mbist_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (mbist_clk)
   );
@@ -117,7 +124,7 @@ module ofe_memories (
   // group 0: flow copy 0, frame 1, coefficient bank 0
   ofe_clock_gate u_bist_clock_gate_0 (
     .clk         (clk),
-    .enable      (group_clock_enable[0]),
+    .enable      (group_gate_enable[0]),
     .test_enable (scan_en),
     .gated_clk   (bist_clk[0])
   );
@@ -125,7 +132,7 @@ module ofe_memories (
   // group 1: flow copy 1, coefficient bank 1, frame 2 banks 0 and 1
   ofe_clock_gate u_bist_clock_gate_1 (
     .clk         (clk),
-    .enable      (group_clock_enable[1]),
+    .enable      (group_gate_enable[1]),
     .test_enable (scan_en),
     .gated_clk   (bist_clk[1])
   );
@@ -133,7 +140,7 @@ module ofe_memories (
   // group 2: frame 2 banks 2 and 3
   ofe_clock_gate u_bist_clock_gate_2 (
     .clk         (clk),
-    .enable      (group_clock_enable[2]),
+    .enable      (group_gate_enable[2]),
     .test_enable (scan_en),
     .gated_clk   (bist_clk[2])
   );
