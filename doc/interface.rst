@@ -272,7 +272,8 @@ run stays 1 starts nothing.
 
 An accepted test runs March C- with a solid and a checkerboard background on every macro of the group at one
 operation a cycle, 10 x 512 x 2 = 10,240 cycles for a group with a 512-word macro. While it runs ``s_tile_tready`` is
-low and ``STATUS.MBIST`` is 1. A failing macro sets its fail bit.
+low and ``STATUS.MBIST`` is 1. A failing macro sets its fail bit. With ``test_mode`` high the memory enables are forced
+off, so a test then reports every macro of its group as failing.
 
 7.3 Result
 ----------

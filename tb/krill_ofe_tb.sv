@@ -79,6 +79,16 @@ package ofe_tb_pkg;
     return $sformatf("coefficient bank %0d", index - 13);
   endfunction
 
+  // fail bits of the macros in each MBIST group
+  function automatic logic [14:0] group_macros(int group);
+    case (group)
+      0:       return 15'b010_0001_1110_0001;
+      1:       return 15'b101_1110_0000_0110;
+      2:       return 15'b000_0000_0001_1000;
+      default: return 15'd0;
+    endcase
+  endfunction
+
 endpackage
 
 module krill_ofe_tb;
@@ -1517,12 +1527,33 @@ module krill_ofe_tb;
     check_counters(flow_done - 1, 1'b0, "shadow pair C");
   endtask
 
+  // The flow output held for more than 2^16 cycles takes PAIR_CYCLES and
+  // OUTPUT_CYCLES past 16 bits.
+  task automatic test_wide_counters();
+    localparam int HOLD = 70000;
+    int base_done;
+    base_done = flow_done;
+    void'(queue_pair(2));
+    wait_flow_beat(base_done, 500, 20000, "wide counter pair");
+    sink_mode = SINK_HOLD;
+    cycles(HOLD);
+    sink_mode = SINK_READY;
+    wait_flow(base_done + 1, 2000, "wide counter pair");
+    if (flow_done <= base_done)
+      return;
+    check_counters(flow_done - 1, 1'b0, "wide counter pair");
+    if (last_pair_cycles < HOLD || last_output_cycles < HOLD)
+      fail($sformatf("wide counter pair: PAIR_CYCLES %0d or OUTPUT_CYCLES %0d below the %0d cycles held",
+                     last_pair_cycles, last_output_cycles, HOLD));
+  endtask
+
   task automatic test_registers();
     power_up_reset();
     sink_mode = SINK_READY;
     test_register_map();
     test_error_collision();
     test_alpha2_shadow();
+    test_wide_counters();
     wait_quiet(100);
     reg_check(ADDR_ERRORS, 32'h0, "registers end");
   endtask
@@ -1687,10 +1718,18 @@ module krill_ofe_tb;
     wait_quiet(200);
     reg_check(ADDR_STATUS, 32'h0, "resets end");
 
-    // test mode bypasses the reset synchronizer: the core works from the first edge
+    // Test mode bypasses the reset synchronizer, so the core works from the
+    // first edge and the reset lasts four edges only. It comes with the flow
+    // output stalled and its buffer full, and no beat may follow it.
+    index = queue_pair(6);
+    wait_flow_beat(flow_done, 200, 20000, "pair before the reset in test mode");
+    sink_mode = SINK_HOLD;
+    cycles(20);
     test_mode = 1'b1;
     reset_and_probe(1'b0, -1, 1'b0, "reset in test mode");
+    sink_mode = SINK_READY;
     reg_check(ADDR_ALPHA2, ALPHA2_RESET, "ALPHA2 after reset in test mode");
+    wait_quiet(50);
     after_posedge();
     test_mode = 1'b0;
     reset_and_probe(1'b0, -1, 1'b0, "reset after test mode");
@@ -1749,11 +1788,14 @@ module krill_ofe_tb;
         tap_sel   = 1'b0;
       end
     join
-    // trst_n during the capture or shift-out empties the register being read
+    // trst_n during the capture or shift-out empties the register being read.
+    // A capture after trst_n has risen follows no run, so it reads all zero.
     if (reset_kind == TCK_RESET) begin
       tdr_control = 20'd0;
       if (offset_ns + tck_period >= capture_edge * tck_period)
         tdr = 20'd0;
+      else if (tdr !== 20'd0)
+        fail($sformatf("%s: capture at edge %0d after trst_n shows %s", what, capture_edge, tdr_text(tdr)));
     end
     if (tdr[0] === 1'b1 && tdr[18] !== 1'b1)
       fail($sformatf("%s: capture at edge %0d shows a done without the refusal (%s)", what, capture_edge,
@@ -2080,6 +2122,24 @@ module krill_ofe_tb;
       for (int capture_edge = 1; capture_edge <= 3; capture_edge++)
         done_window_reset(reset_edge, capture_edge);
     tdr_stop();
+
+    // Test mode holds every memory enable low, so no March operation reaches
+    // a macro and each read returns the macro's last output. Every macro of
+    // the group must then fail, and no other.
+    test_mode = 1'b1;
+    for (int group = 0; group < 3; group++) begin
+      tdr_start(group);
+      wait_mbist_status(1'b1, 200, seen, $sformatf("group %0d start in test mode", group));
+      wait_mbist_status(1'b0, 24000, seen, $sformatf("group %0d end in test mode", group));
+      tdr_wait_done(8, tdr, $sformatf("group %0d in test mode", group));
+      if (tdr[0] !== 1'b1 || tdr[18] !== 1'b0 || tdr[2:1] !== 2'(group)
+          || tdr[17:3] !== group_macros(group))
+        fail($sformatf("group %0d in test mode shows %s, expected fail %015b", group, tdr_text(tdr),
+                       group_macros(group)));
+      $display("mbist: group %0d in test mode shows %s", group, tdr_text(tdr));
+      tdr_stop();
+    end
+    test_mode = 1'b0;
     wait_quiet(100);
   endtask
 
