@@ -1,0 +1,282 @@
+# ============================================================================
+# clock.tcl
+# krill_ofe clock trunk, branches, macro taps and leaf tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+lassign [core_box] core_llx core_lly core_urx core_ury
+set channels [channel_boxes]
+set banks [find_banks]
+set spine_x1 [expr {$core_llx + $spine_left}]
+set spine_x2 [expr {$core_llx + $spine_right}]
+set east_x1 [expr {$core_llx + $east_column_left}]
+set centre_x [expr {($spine_x1 + $spine_x2) / 2.0}]
+set centre_y [expr {($core_lly + $core_ury) / 2.0}]
+
+set clock_bterm [$block findBTerm $clock_port]
+set clock_pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set entry_x [to_um [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]]
+
+# Channel faced by each macro's pin edge
+set macro_channel [dict create]
+dict set macro_channel [dict get $banks frame1] W1
+dict set macro_channel [dict get $banks frame2 0] W1
+dict set macro_channel [dict get $banks frame2 1] W1
+dict set macro_channel [dict get $banks frame2 2] W2
+dict set macro_channel [dict get $banks frame2 3] W2
+dict set macro_channel [dict get $banks coef 0] W2
+dict set macro_channel [dict get $banks coef 1] W3
+for {set bank 0} {$bank < 4} {incr bank} {
+  dict set macro_channel [dict get $banks flow $bank] E$bank
+  dict set macro_channel [dict get $banks flow [expr {4 + $bank}]] E$bank
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by branch
+# ----------------------------------------------------------------------------
+# Registers go to the channel or spine quarter that holds them. Macro clock
+# pins go to a tap of their own in their channel, and the clock gates to a
+# tap for each half from the centre, so that the gated trees start high.
+proc nearest_channel {side y} {
+  global channels
+  set best ""
+  foreach channel [dict keys $channels] {
+    if {![string match $side* $channel]} {
+      continue
+    }
+    lassign [dict get $channels $channel] - lly - ury
+    set distance [expr {$y < $lly ? $lly - $y : ($y > $ury ? $y - $ury : 0.0)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $channel $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Loads are kept as timer pins: names with escaped brackets do not match
+# back through get_pins.
+proc input_pins {net_name} {
+  return [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+}
+
+set branch_loads [dict create]
+foreach pin [input_pins [[$clock_bterm getNet] getName]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend branch_loads macro_[dict get $macro_channel $inst] $pin
+    continue
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    dict lappend branch_loads gates $pin
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [to_um $x]
+  set y [to_um $y]
+  if {$x < $spine_x1} {
+    set branch [nearest_channel W $y]
+  } elseif {$x > $east_x1} {
+    set branch [nearest_channel E $y]
+  } else {
+    set branch [expr {$y >= $centre_y ? "N" : "S"}][expr {$x < $centre_x ? "W" : "E"}]
+  }
+  dict lappend branch_loads $branch $pin
+}
+foreach branch [lsort [dict keys $branch_loads]] {
+  puts [format "clock branch %-10s %5d sinks" $branch [llength [dict get $branch_loads $branch]]]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# A buffer at the north entry drives the trunk wire down the spine to the
+# die centre, where the branches start; the wide trunk wire needs no
+# repeater over that length. Each insert_buffer takes every load below.
+# insert_buffer appends a number to the names it is given, so the new net
+# is taken from the buffer's output.
+proc place_clock_buffer {net_name loads cell name x y} {
+  set buffer [insert_buffer -net $net_name -load_pins $loads -buffer_cell $cell \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  if {$buffer eq "NULL" || $buffer eq ""} {
+    error "clock buffer $name was not inserted on $net_name"
+  }
+  set inst [sta::sta_to_db_inst $buffer]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "clock buffer [$inst getName] has no output net"
+}
+
+set trunk_nets {}
+set top_y [expr {$core_ury - 10.0}]
+set clock_net [[$clock_bterm getNet] getName]
+set net [place_clock_buffer $clock_net [input_pins $clock_net] $cts_root_buffer clock_trunk_0 \
+  $entry_x $top_y]
+lappend trunk_nets $net
+set segments [expr {int(ceil(($top_y - $centre_y) / $trunk_buffer_pitch))}]
+for {set segment 1} {$segment <= $segments} {incr segment} {
+  set y [expr {$top_y - ($top_y - $centre_y) * $segment / double($segments)}]
+  set x [expr {$entry_x + ($centre_x - $entry_x) * $segment / double($segments)}]
+  set net [place_clock_buffer $net [input_pins $net] $cts_root_buffer clock_trunk_$segment $x $y]
+  lappend trunk_nets $net
+}
+set centre_net $net
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+# From the centre: a hub at each column's spine edge and a tap in each spine
+# quarter. Each hub feeds a register tap at the mouth of each of its channels
+# and a macro tap at the middle of the channel's macro clock pins.
+proc loads_of {branches} {
+  global branch_loads
+  set loads {}
+  foreach branch $branches {
+    if {[dict exists $branch_loads $branch]} {
+      lappend loads {*}[dict get $branch_loads $branch]
+    }
+  }
+  return $loads
+}
+
+set west_branches {}
+set east_branches {}
+foreach channel [dict keys $channels] {
+  if {[string match W* $channel]} {
+    lappend west_branches $channel macro_$channel
+  } else {
+    lappend east_branches $channel macro_$channel
+  }
+}
+
+set hub_net [dict create]
+dict set hub_net W [place_clock_buffer $centre_net [loads_of $west_branches] $cts_root_buffer \
+  clock_hub_west $spine_x1 $centre_y]
+dict set hub_net E [place_clock_buffer $centre_net [loads_of $east_branches] $cts_root_buffer \
+  clock_hub_east $east_x1 $centre_y]
+set hub_nets [dict values $hub_net]
+
+set tap_nets {}
+set quarter_y [dict create N [expr {($centre_y + $core_ury) / 2.0}] S [expr {($core_lly + $centre_y) / 2.0}]]
+set quarter_x [dict create W [expr {($spine_x1 + $centre_x) / 2.0}] E [expr {($centre_x + $spine_x2) / 2.0}]]
+foreach quarter {NW NE SW SE} {
+  set loads [loads_of $quarter]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lappend tap_nets [place_clock_buffer $centre_net $loads $cts_tap_buffer clock_tap_$quarter \
+    [dict get $quarter_x [string index $quarter 1]] \
+    [dict get $quarter_y [string index $quarter 0]]]
+}
+
+set macro_nets {}
+foreach side {W E} {
+  set gate_pins {}
+  foreach pin [loads_of gates] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    if {($side eq "W") == ([to_um $x] < $centre_x)} {
+      lappend gate_pins $pin
+    }
+  }
+  if {[llength $gate_pins] == 0} {
+    continue
+  }
+  set gate_x 0.0
+  set gate_y 0.0
+  foreach pin $gate_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set gate_x [expr {$gate_x + [to_um $x] / [llength $gate_pins]}]
+    set gate_y [expr {$gate_y + [to_um $y] / [llength $gate_pins]}]
+  }
+  lappend macro_nets [place_clock_buffer $centre_net $gate_pins $cts_root_buffer clock_gates_$side \
+    $gate_x $gate_y]
+}
+
+foreach channel [dict keys $channels] {
+  lassign [dict get $channels $channel] llx lly urx ury
+  set hub [dict get $hub_net [string index $channel 0]]
+  set mouth_x [expr {[string match W* $channel] ? $urx : $llx}]
+  set mid_y [expr {($lly + $ury) / 2.0}]
+  set loads [loads_of $channel]
+  if {[llength $loads] > 0} {
+    lappend tap_nets [place_clock_buffer $hub $loads $cts_tap_buffer clock_tap_$channel \
+      $mouth_x $mid_y]
+  }
+  set pins [dict get $branch_loads macro_$channel]
+  set pin_x 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set pin_x [expr {$pin_x + [to_um $x]}]
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  lappend macro_nets [place_clock_buffer $hub $pins $cts_macro_buffer clock_macro_$channel \
+    $pin_x $mid_y]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf tree
+# ----------------------------------------------------------------------------
+# The tree builder works only below the taps and on the gated clocks, so the
+# trunk and branches above stay as placed. Leaf buffers drive at most eight
+# sinks, the fanout limit of the kit's Liberty. Dummy loads are off: with
+# two corners loaded the builder finds no master for them (CTS-0118).
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend gated_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Wire rules above the leaves
+# ----------------------------------------------------------------------------
+# Double width and double spacing on every clock net that drives only clock
+# buffers: the trunk, the hubs, the macro taps and the upper tree levels.
+create_ndr -name clock_trunk \
+  -width   [list Metal3 0.40 Metal4 0.40 Metal5 0.40] \
+  -spacing [list Metal3 0.42 Metal4 0.42 Metal5 0.42]
+
+set trunk_rule_nets [concat $trunk_nets $hub_nets $macro_nets]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers_only 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+      break
+    }
+  }
+  if {$buffers_only && $loads > 0} {
+    lappend trunk_rule_nets [$net getName]
+  }
+}
+foreach net [lsort -unique $trunk_rule_nets] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "clock trunk rule on [llength [lsort -unique $trunk_rule_nets]] nets"

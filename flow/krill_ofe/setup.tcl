@@ -1,0 +1,141 @@
+# ============================================================================
+# setup.tcl
+# krill_ofe flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_name          krill_ofe
+set build_dir            build/$design_name
+set report_dir           $build_dir/reports
+set clock_port           clk
+set clock_period_ns      8.695
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_corner         slow
+set abc_driver_cell      sg13g2_buf_4
+set abc_load_ff          6.0
+set tie_high_cell        {sg13g2_tiehi L_HI}
+set tie_low_cell         {sg13g2_tielo L_LO}
+set synchronizer_modules {ofe_sync ofe_reset_sync}
+set clock_gate_modules   {ofe_clock_gate}
+
+# Probe, hold and second-strength reset cells stay out of mapping and repair.
+# The clock gates are instantiated by name inside their wrapper only.
+set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline 3:2, core inset on the site and track grid
+set die_width_um         2451.0
+set die_height_um        1634.0
+set core_margin_x_um     4.32
+set core_margin_y_um     3.78
+set site_name            CoreSite
+
+# Regions, in um from the core origin
+set west_column_width    860.0
+set spine_left           880.0
+set spine_right          1620.0
+set east_column_left     1640.0
+
+# Share of the west column's free height taken by each channel, north first
+set west_channel_share   {W1 0.40 W2 0.40 W3 0.20}
+set frame2_bank_gap      10.0
+
+# Keep-outs
+set pin_edge_halo        8.0
+set spine_halo           12.0
+set mouth_depth          30.0
+set row_min_width        20.0
+
+# Signal pins
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+set pin_edge_margin      6.0
+set flow_out_channel     E1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The TCK domain and the synchronizer stages stay out of the chains.
+set scan_chain_count     8
+set scan_enable_port     scan_en
+set scan_in_pattern      "scan_in\[{}\]"
+set scan_out_pattern     "scan_out\[{}\]"
+set unscanned_clocks     {tck}
+set unscanned_pattern    {*_sync.stage[12]*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width           0.44
+set metal5_width         2.0
+set metal5_pitch         60.0
+set topmetal1_width      6.0
+set topmetal1_pitch      75.6
+set topmetal1_offset     20.0
+set sram_metal5_width    2.0
+set sram_metal5_spacing  2.0
+set sram_metal5_pitch    16.0
+set sram_metal5_offset   2.0
+
+# The chip's TopMetal2 straps cross near mid-height, VDD above VSS
+set supply_tap_count     5
+set supply_tap_offset    15.0
+set supply_tap_height    10.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layer_bottom  Metal2
+set signal_layer_top     Metal5
+set supply_layer_top     TopMetal1
+set clock_layer_bottom   Metal3
+set clock_layer_top      Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set utilization_min_pct  45.0
+set utilization_max_pct  62.0
+set place_density        0.62
+set place_timing_driven  0
+set place_routability    1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk and tap buffers are of a size that the tree builder does not use:
+# it skips a net whose driver is one of its own buffers (CTS-0105).
+set cts_root_buffer      sg13g2_buf_16
+set cts_tap_buffer       sg13g2_buf_16
+set cts_macro_buffer     sg13g2_buf_8
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set trunk_buffer_pitch   900.0
+set cts_cluster_size     8
+set cts_cluster_diameter 80
+set cts_buffer_distance  250
+set macro_clock_lead_ns  0.5
+set insertion_limit_ns   3.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin_ns      0.05
+set hold_margin_ns       0.05
+set max_buffer_percent   20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+set layer_adjustment     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+set fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
