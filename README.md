@@ -1,0 +1,81 @@
+# krill-ofe
+
+krill-ofe is the dense optical-flow engine of an automotive camera vision ASIC. It computes coarse-to-fine
+Horn-Schunck flow with warping between two 64 x 32 tiles of 8-bit pixels: tile pairs arrive on a 64-bit AXI4-Stream,
+a three-level pyramid is built, each level runs two warp passes and eight Jacobi sweeps on four relaxation lanes,
+and signed 16-bit u and v leave on a second 64-bit AXI4-Stream. It is implemented flat as the level `krill_ofe` in
+IHP SG13G2 at 115 MHz, with fifteen single-port SRAM macros, full scan, clock gating and memory BIST behind the
+chip's IEEE 1149.1 TAP.
+
+![Placed krill_ofe](runs/place.png)
+
+The picture is the placed design of commit c61d94f (`make picture`): frame and coefficient memories in the west
+column, the flow memories in the east column, logic in the spine and the channels.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through the clock tree are in
+place. Routing, the GDS and the first complete `signoff run` are open.
+
+The targets are listed below against the latest measured figures. Every figure names the run and commit it came
+from; a figure from a flow stage is the flow's own report, not sign-off.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.418 ns (func, after the clock tree); -0.295 ns after placement | `make cts`, `make place`, commit c61d94f; sign-off not run |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | `make cts`, commit c61d94f; sign-off not run |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | `make cts`, commit c61d94f; own check not yet run on a routed database |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass | `signoff run --early build/krill_ofe/place.odb` (sdc, constrained, exceptions), commit c61d94f |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | not measured | needs the routed database |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | not measured | needs the routed database |
+| Cycles a tile pair, four lanes | <= 13,500 | 12,176 | `signoff run --only design,bench`, commit 5b54783 |
+| Bench, coverage, mutants | sign-off bars | bench 12/12; mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants`, commit 5b54783 |
+
+Sizes, from the same runs: 47,540 logic cells at synthesis, 56,067 placed instances at 57.1% utilization, 58,187 after
+the clock tree (`make synth`, `make place`, `make cts`, commit c61d94f). The plan estimated 32,500; the reason the
+design is larger, and why it keeps four lanes, is in `runs/r01_first_synthesis.rst`.
+
+## Open items
+
+- Global and detailed routing, antenna repair, fill and the GDS.
+- The first complete `signoff run signoff/krill_ofe.toml` on the routed design, with every miss listed in
+  `signoff/pending`.
+- The project's own checks on the routed database: insertion delay, EM, IR at 1.25 x peak, scan shift through every
+  chain, four-state simulation of the final netlist, outline (scripts in `scripts/`, not yet run there).
+- RTL freeze and the final 3:2 outline from 53% starting utilization.
+- MBIST power by macro column against the functional peak (design review finding 5).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), design review (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module a file; `ofe_pkg.sv` sets `LANES = 4` |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model, test-tile generator, rsqrt table generator |
+| `tests/cases/` | test vectors written by `python3 model/cases.py` |
+| `tests/faults/` | deliberate faults that each check must catch |
+| `constraints/` | one SDC a mode: func, mbist, shift |
+| `flow/` | Tcl flow: block settings, floorplan, power grid, clock tree, stage scripts |
+| `scripts/` | the project's own sign-off checks |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `runs/` | run records, report excerpts and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
+OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 PDK under `$PDK_ROOT`.
+Python 3 runs the model.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: lock, design, bench and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
+| `make cts`, `make route`, `make final` | the later stages, each from the previous stage's database |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `signoff run signoff/krill_ofe.toml` | the sign-off |
+| `python3 model/cases.py` | regenerates the test vectors and `runs/model_epe.txt` |
+
+`build/` is the build folder; it can be a link to a folder outside the checkout.
