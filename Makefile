@@ -115,3 +115,15 @@ ci-flow: synth floorplan place ci-check check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off from a clean checkout: every stage to the GDS, the
+# sign-off command, then the project's own checks. Both must pass.
+include scripts/checks.mk
+
+.PHONY: signoff
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) --no-print-directory own-checks

@@ -143,21 +143,21 @@ The registers are listed below.
 
 .. table:: Registers
 
-   ======  ===============  ======  ==========  ===================================================================
-   Offset  Name             Access  Reset       Fields
-   ======  ===============  ======  ==========  ===================================================================
-   0x00    ``ID``           RO      0x4B4F4601  identity
-   0x04    ``CTRL``         RW      0x0         [0] ENABLE: accept new tile pairs
-   0x08    ``ALPHA2``       RW      0x100       [11:0] alpha squared; a write stores max(wdata[11:0], 16)
-   0x0C    ``STATUS``       RO      0x0         [0] LOADING, [1] PROCESSING, [2] MBIST, [3] PENDING
-   0x10    ``ERRORS``       W1C     0x0         [0] SHORT, [1] LONG, [2] MBIST_REFUSED, [3] ADDRESS
-   0x14    ``TILE_COUNT``   RO      0x0         good pairs whose last flow beat has been taken, wrapping
-   0x18    ``PAIR_CYCLES``  RO      0x0         cycles of the last completed pair
-   0x1C    ``LOAD_CYCLES``  RO      0x0         [15:0] load cycles, [31:16] pyramid cycles
-   0x20    ``WARP_CYCLES``  RO      0x0         cycles of the six warp passes of the last completed pair
-   0x24    ``SWEEP_CYCLES`` RO      0x0         cycles of the 24 sweeps of the last completed pair
-   0x28    ``OUTPUT_CYCLES``RO      0x0         cycles of the output phase of the last completed pair
-   ======  ===============  ======  ==========  ===================================================================
+   ======  =================  ======  ==========  =========================================================
+   Offset  Name               Access  Reset       Fields
+   ======  =================  ======  ==========  =========================================================
+   0x00    ``ID``             RO      0x4B4F4601  identity
+   0x04    ``CTRL``           RW      0x0         [0] ENABLE: accept new tile pairs
+   0x08    ``ALPHA2``         RW      0x100       [11:0] alpha squared; a write stores max(wdata[11:0], 16)
+   0x0C    ``STATUS``         RO      0x0         [0] LOADING, [1] PROCESSING, [2] MBIST, [3] PENDING
+   0x10    ``ERRORS``         W1C     0x0         [0] SHORT, [1] LONG, [2] MBIST_REFUSED, [3] ADDRESS
+   0x14    ``TILE_COUNT``     RO      0x0         good pairs whose last flow beat has been taken, wrapping
+   0x18    ``PAIR_CYCLES``    RO      0x0         cycles of the last completed pair
+   0x1C    ``LOAD_CYCLES``    RO      0x0         [15:0] load cycles, [31:16] pyramid cycles
+   0x20    ``WARP_CYCLES``    RO      0x0         cycles of the six warp passes of the last completed pair
+   0x24    ``SWEEP_CYCLES``   RO      0x0         cycles of the 24 sweeps of the last completed pair
+   0x28    ``OUTPUT_CYCLES``  RO      0x0         cycles of the output phase of the last completed pair
+   ======  =================  ======  ==========  =========================================================
 
 The unused bits of every register read 0. A read of an unmapped offset returns 0 and sets ``ERRORS.ADDRESS``. A write
 to a read-only register or to an unmapped offset changes nothing but ``ERRORS.ADDRESS``.

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 krill-ofe Optical-Flow Engine Specification
-==========================================
+===========================================
 
 1 Design
 ========
@@ -87,7 +87,7 @@ neighbours always lie in four different frame-2 banks::
    e   = clamp((c r  + 2^(13+k)) >> (14+k), -8191, 8191)               (Q5, c n, pixels)
 
 Here ``n = 1 / sqrt(alpha^2 + Ix^2 + Iy^2)``. The raw residual needs 21 bits over the flow range, so it is never
-stored. The normalised fields are bounded: |a| and |b| stay below 1, and |e| stays below the flow range plus
+stored. The normalised fields are bounded: ``|a|`` and ``|b|`` stay below 1, and ``|e|`` stays below the flow range plus
 255/alpha, which the 14-bit field covers to +/-256 pixels for every allowed alpha2. The table RSQRT has 192 entries
 and is generated, with its RTL, by ``model/rsqrt_table.py``.
 
@@ -294,8 +294,27 @@ run therefore never shows an earlier pass as the new result.
 ===========
 
 The outline is a 3:2 rectangle fixed at RTL freeze from 53% starting utilization, counted as standard cells after
-scan replacement plus macros over the core area. With about 0.7 mm2 of cells and 1.39 mm2 of macros the core is
-about 2,440 x 1,625 um. The macros may be mirrored but never rotated, because their supply pins run vertically on
+scan replacement plus macros over the core area. The RTL is frozen at the commit that states it in the README, and a
+later RTL change needs a reason from a report, a review or a failing test. The outline is derived below from the
+frozen RTL's floorplan stage (``make floorplan``), whose standard-cell area after scan replacement is 867,898 um2.
+
+.. table:: Outline
+
+   ================================================  ====================
+   Item                                              Value
+   ================================================  ====================
+   Standard cells after scan replacement             867,898 um2
+   Macros                                            1,393,705 um2
+   Core area at 53%                                  4,267,175 um2
+   Core on the site grid                             2,533.9 x 1,685.6 um
+   Die (core plus 4.32 um and 3.78 um margins), 3:2  2,542.5 x 1,695.0 um
+   Die area                                          4,309,538 um2
+   Core area on the site grid                        4,271,076 um2
+   Starting utilization on that core                 53.0%
+   ================================================  ====================
+
+The cells exceed the plan's 0.7 mm2 because each macro keeps its own launch and capture registers and the
+multipliers map to many cells on this kit (the first synthesis record in ``runs/`` gives the counts). The macros may be mirrored but never rotated, because their supply pins run vertically on
 Metal4 and the Metal5 grid must cross them. Their pins all lie on one long edge, so every macro faces a channel that
 opens onto the logic.
 
@@ -313,7 +332,7 @@ The macro sizes that set the columns are given below.
 
 The fifteen macros take 3 x 0.150 + 8 x 0.093 + 4 x 0.049 = 1.39 mm2. Two frame-2 banks side by side take 833.3 um
 with 10 um between them, so the west column is 860 um wide. A flow bank is 784.5 um wide, so the east column is
-800 um. The spine between them is about 740 um wide.
+about 800 um. The spine between them is about 845 um wide on the frozen outline.
 
 The floorplan follows the data flow from west to east in three regions.
 
@@ -325,9 +344,9 @@ The floorplan follows the data flow from west to east in three regions.
    West column   0 to 860            from north: frame 1 (pins south), channel W1, frame-2 banks 0 and 1 side by
                                      side (pins north), frame-2 banks 2 and 3 (pins south), channel W2,
                                      coefficient bank 0 (pins north), coefficient bank 1 (pins south), channel W3
-   Spine         about 880 to 1,620  north: register port, TDR, MBIST control, sequencer; west half: warp and
+   Spine         about 880 to 1,725  north: register port, TDR, MBIST control, sequencer; west half: warp and
                                      coefficient units; east half: relaxation lanes
-   East column   about 1,640 to end  four pairs, each flow copy 0 bank b (pins south) over copy 1 bank b (pins
+   East column   about 1,735 to end  four pairs, each flow copy 0 bank b (pins south) over copy 1 bank b (pins
                                      north) facing channel Eb, pairs back to back
    ============  ==================  ===============================================================================
 

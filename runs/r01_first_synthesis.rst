@@ -17,13 +17,13 @@ package at ``LANES = 2``. The flow's own synthesis (``make synth``, commit c61d9
 
 .. table:: Cell counts at the first synthesis
 
-   ===============================  ======  ===========  =========  ============
-   Synthesis                        LANES   Logic cells  Flip-flops  Area (um2)
-   ===============================  ======  ===========  =========  ============
-   quick, ``abc -D 8000``           4       39,572       6,457      674,930
-   quick, ``abc -D 8000``           2       31,320       5,701      555,135
-   flow, ``make synth``             4       47,540       6,457      702,618
-   ===============================  ======  ===========  =========  ============
+   ======================  =====  ===========  ==========  ==========
+   Synthesis               LANES  Logic cells  Flip-flops  Area (um2)
+   ======================  =====  ===========  ==========  ==========
+   quick, ``abc -D 8000``  4      39,572       6,457       674,930
+   quick, ``abc -D 8000``  2      31,320       5,701       555,135
+   flow, ``make synth``    4      47,540       6,457       702,618
+   ======================  =====  ===========  ==========  ==========
 
 The logic cells leave out the fifteen macros, buffers and tie cells. The flow's synthesis maps for delay, which costs
 about 8,000 cells over the quick run. Its hierarchical count is 22,155 cells in the relaxation lanes, 8,523 in the

@@ -1,6 +1,6 @@
-====================================
+======================================
 Run 03 to 06: placement and clock tree
-====================================
+======================================
 
 1 Placement without repair
 ==========================

@@ -5,7 +5,7 @@
 
 CHECKS_PYTHON   ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -exit
-CHECKS_WORK     ?= /var/cache/krill-ofe/work/checks
+CHECKS_WORK     ?= build/checks
 CHECK_ODB       ?= build/krill_ofe/final.odb
 CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
 CHECK_NETLIST   ?= build/krill_ofe/final.v

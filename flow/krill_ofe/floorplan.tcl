@@ -141,8 +141,11 @@ foreach inst [dict values [dict get $banks flow]] {
   keep_out $inst [expr {$llx - $spine_halo}] $lly $llx $ury
 }
 
-# Soft blockages at the channel mouths keep the global placer from filling
-# the spine ends of the channels, where every bus of a channel turns.
+# Soft blockages over the whole channels keep the global placer's logic in
+# the spine. Logic placed in a channel pulled read data from several channels
+# to one place, and those wires had to cross the flow banks, where only
+# Metal5 runs and only across. The wrapper registers are moved into their
+# channels after global placement, and repair buffers may use the channels.
 set channels [channel_boxes]
 foreach channel [dict keys $channels] {
   lassign [dict get $channels $channel] llx lly urx ury
@@ -151,9 +154,9 @@ foreach channel [dict keys $channels] {
   }
   set ury [expr {$ury - $pin_edge_halo}]
   if {[string match W* $channel]} {
-    set mouth [list [expr {$urx + $spine_halo - $mouth_depth}] $lly [expr {$core_llx + $spine_left}] $ury]
+    set mouth [list $llx $lly [expr {$core_llx + $spine_left}] $ury]
   } else {
-    set mouth [list [expr {$core_llx + $east_column_left}] $lly [expr {$llx - $spine_halo + $mouth_depth}] $ury]
+    set mouth [list [expr {$core_llx + $east_column_left}] $lly $urx $ury]
   }
   set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth {to_dbu $value}]]
   $blockage setSoft

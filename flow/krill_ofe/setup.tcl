@@ -23,6 +23,11 @@ set tie_low_cell         {sg13g2_tielo L_LO}
 set synchronizer_modules {ofe_sync ofe_reset_sync}
 set clock_gate_modules   {ofe_clock_gate}
 
+# Each macro keeps its own launch and capture registers, so that they can sit
+# at its pins. Merged across banks that take equal data, one register drove
+# four flow macros in two channels and its wires had to cross the macros.
+set sram_wrapper_modules {ofe_sram_512x64 ofe_sram_256x64 ofe_sram_256x32}
+
 # Probe, hold and second-strength reset cells stay out of mapping and repair.
 # The clock gates are instantiated by name inside their wrapper only.
 set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -31,8 +36,8 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline 3:2, core inset on the site and track grid
-set die_width_um         2451.0
-set die_height_um        1634.0
+set die_width_um         2542.5
+set die_height_um        1695.0
 set core_margin_x_um     4.32
 set core_margin_y_um     3.78
 set site_name            CoreSite
@@ -40,8 +45,8 @@ set site_name            CoreSite
 # Regions, in um from the core origin
 set west_column_width    860.0
 set spine_left           880.0
-set spine_right          1620.0
-set east_column_left     1640.0
+set spine_right          1725.0
+set east_column_left     1735.0
 
 # Share of the west column's free height taken by each channel, north first
 set west_channel_share   {W1 0.40 W2 0.40 W3 0.20}

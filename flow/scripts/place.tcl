@@ -25,6 +25,54 @@ if {$place_timing_driven} {
 global_placement {*}$placement_args
 
 # ----------------------------------------------------------------------------
+# Wrapper cells into their channels
+# ----------------------------------------------------------------------------
+# Each wrapper's launch and capture registers must sit in the channel that its
+# macro's pins face, because no signal can cross a macro vertically (Metal1 to
+# Metal4 are blocked and Metal5 runs across). The global placer left some of
+# them a channel away, and global routing then overflowed over the flow banks.
+# Placement regions made the global placer diverge (GPL-0305), so the cells
+# are moved into the channel here and legalized with the rest.
+set banks [find_banks]
+set channels [channel_boxes]
+set channel_wrappers [dict create \
+  W1 [list [dict get $banks frame1] [dict get $banks frame2 0] [dict get $banks frame2 1]] \
+  W2 [list [dict get $banks frame2 2] [dict get $banks frame2 3] [dict get $banks coef 0]] \
+  W3 [list [dict get $banks coef 1]]]
+for {set bank 0} {$bank < 4} {incr bank} {
+  dict set channel_wrappers E$bank [list [dict get $banks flow $bank] [dict get $banks flow [expr {4 + $bank}]]]
+}
+
+set block [ord::get_db_block]
+set inset [expr {$pin_edge_halo + 2.0}]
+foreach channel [dict keys $channel_wrappers] {
+  lassign [dict get $channels $channel] llx lly urx ury
+  set low_x  [to_dbu [expr {$llx + $inset}]]
+  set high_x [to_dbu [expr {$urx - $inset}]]
+  set low_y  [to_dbu [expr {$lly + $inset}]]
+  set high_y [to_dbu [expr {$ury - $inset}]]
+  set moved 0
+  set members 0
+  foreach macro [dict get $channel_wrappers $channel] {
+    set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr members
+      lassign [$inst getLocation] x y
+      set new_x [expr {min(max($x, $low_x), $high_x - [[$inst getMaster] getWidth])}]
+      set new_y [expr {min(max($y, $low_y), $high_y - [[$inst getMaster] getHeight])}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+  }
+  puts [format "channel %-3s %4d wrapper cells, %4d moved in" $channel $members $moved]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are stitched by location once the cells have places. The tie cells

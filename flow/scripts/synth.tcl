@@ -33,10 +33,13 @@ hierarchy -check -top $design_name
 yosys proc
 # read_slang names each elaborated module after its instance (ofe_sync$path).
 foreach module $synchronizer_modules {
-  setattr -set keep 1 $module\$*/t:\$adff $module\$*/t:\$dff
+  setattr -set keep 1 $module\$*/t:\$adff $module\$*/t:\$dff $module\$*/t:\$aldff
 }
 foreach module $clock_gate_modules {
   setattr -set keep 1 $module\$*/t:sg13g2_*
+}
+foreach module $sram_wrapper_modules {
+  setattr -set keep 1 $module\$*/t:\$adff $module\$*/t:\$dff $module\$*/t:\$aldff
 }
 
 synth -flatten -top $design_name -run :fine -extra-map +/choices/kogge-stone.v

@@ -9,41 +9,49 @@ chip's IEEE 1149.1 TAP.
 
 ![Placed krill_ofe](runs/place.png)
 
-The picture is the placed design of commit c61d94f (`make picture`): frame and coefficient memories in the west
-column, the flow memories in the east column, logic in the spine and the channels.
+The picture is the placed design on the frozen outline (run 13, `make picture`): frame and coefficient memories in
+the west column, the flow memories in the east column, logic in the spine and each macro's launch and capture
+registers in the channel that its pins face.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through the clock tree are in
-place. Routing, the GDS and the first complete `signoff run` are open.
+place. Global routing still overflows, so detailed routing, the GDS and the first complete `signoff run` are open.
 
-The targets are listed below against the latest measured figures. Every figure names the run and commit it came
-from; a figure from a flow stage is the flow's own report, not sign-off.
+**RTL freeze** is declared at the commit that adds this line. The outline is fixed from it at 53.0% starting
+utilization: a 3:2 die of 2,542.5 x 1,695.0 um (4,309,538 um2), derived in the Specification, section 9. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+The targets are listed below against the latest measured figures. Every figure names the run (see `runs/README.rst`)
+and the commit it came from. A figure from a flow stage is the flow's own report with estimated parasitics, not
+sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.418 ns (func, after the clock tree); -0.295 ns after placement | `make cts`, `make place`, commit c61d94f; sign-off not run |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | `make cts`, commit c61d94f; sign-off not run |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | `make cts`, commit c61d94f; own check not yet run on a routed database |
-| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass | `signoff run --early build/krill_ofe/place.odb` (sdc, constrained, exceptions), commit c61d94f |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement (func); -0.263 ns after the clock tree (run 12, earlier outline) | runs 13 and 12, RTL-freeze commit; sign-off not run |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | run 06, commit c61d94f; sign-off not run |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | run 06, commit c61d94f; own check needs the routed database |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
 | Static IR drop at 1.25 x peak power | <= 2% a rail | not measured | needs the routed database |
 | Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | not measured | needs the routed database |
 | Cycles a tile pair, four lanes | <= 13,500 | 12,176 | `signoff run --only design,bench`, commit 5b54783 |
-| Bench, coverage, mutants | sign-off bars | bench 12/12; mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants`, commit 5b54783 |
+| Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
+| Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, RTL-freeze commit; the final netlist is not built |
 
-Sizes, from the same runs: 47,540 logic cells at synthesis, 56,067 placed instances at 57.1% utilization, 58,187 after
-the clock tree (`make synth`, `make place`, `make cts`, commit c61d94f). The plan estimated 32,500; the reason the
-design is larger, and why it keeps four lanes, is in `runs/r01_first_synthesis.rst`.
+Sizes: 48,983 logic cells at synthesis, 58,481 placed instances at 54.9% utilization (run 13). The plan estimated
+32,500; why the design is larger and keeps four lanes is in `runs/r01_first_synthesis.rst`.
 
 ## Open items
 
-- Global and detailed routing, antenna repair, fill and the GDS.
-- The first complete `signoff run signoff/krill_ofe.toml` on the routed design, with every miss listed in
-  `signoff/pending`.
-- The project's own checks on the routed database: insertion delay, EM, IR at 1.25 x peak, scan shift through every
-  chain, four-state simulation of the final netlist, outline (scripts in `scripts/`, not yet run there).
-- RTL freeze and the final 3:2 outline from 53% starting utilization.
+- Global route overflow (12,298 in run 12): the wrapper registers pile up at the channel mouths. Cause, attempts
+  and next steps are in `runs/r04_global_route.rst`.
+- Detailed routing, antenna repair, fill, the GDS, the hand-off views and the first complete
+  `signoff run signoff/krill_ofe.toml` with every miss in `signoff/pending`.
+- The project's own checks on the routed database (`make own-checks`): insertion delay, EM and IR at 1.25 x peak,
+  scan shift through every chain, outline. They fail now with the missing input named. Only the four-state check has
+  run, on the RTL.
 - MBIST power by macro column against the functional peak (design review finding 5).
+- The power sources in `signoff/krill_ofe.toml` are the TopMetal1 feed pins of the frozen floorplan.
 
 ## Layout of the repository
 
@@ -71,9 +79,10 @@ Python 3 runs the model.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
 | `make cts`, `make route`, `make final` | the later stages, each from the previous stage's database |
+| `make signoff` | every stage to the GDS, then `signoff run` and the project's own checks (`make own-checks`) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/krill_ofe.toml` | the sign-off |
 | `python3 model/cases.py` | regenerates the test vectors and `runs/model_epe.txt` |
