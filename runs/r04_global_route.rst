@@ -47,6 +47,7 @@ The attempts and their figures are listed below.
    10   as 09, 2,505 x 1,670 um outline, wider spine                19,998            92%         -0.944
    11   as 10, ``keep`` on ``$aldff`` so no launch register merges  21,524            91%         -0.319
    12   as 11, soft placement blockages over every column channel   12,298            85%         -0.263
+   13   as 12, frozen 2,542.5 x 1,695.0 um outline                  9,930             84%         -0.323
    ===  ==========================================================  ================  ==========  =======
 
 Run 09 alone did not help because the merged registers still served several channels. Run 11 removed the write-data
@@ -58,8 +59,8 @@ buffer nets.
 4 State and next steps
 ======================
 
-The committed flow has runs 11 and 12's changes and the outline fixed at RTL freeze (2,542.5 x 1,695.0 um, run 13
-in the run table). Global routing still overflows, so detailed routing, the GDS and the complete sign-off run were
+The committed flow has runs 11 and 12's changes and the outline fixed at RTL freeze (run 13), which brought the
+overflow to 9,930 cells, 6,404 of them horizontal. Global routing still overflows, so detailed routing, the GDS and the complete sign-off run were
 not started. The next steps follow from the remaining overflow and the placement picture of run 13 (``runs/place.png``). The
 wrapper cells are clamped into their channel at the nearest point, so most of them pile up at the channel mouths,
 where every bus of the channel also turns into the spine. They should instead be spread along the macro's pin edge,

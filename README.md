@@ -18,7 +18,7 @@ registers in the channel that its pins face.
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through the clock tree are in
 place. Global routing still overflows, so detailed routing, the GDS and the first complete `signoff run` are open.
 
-**RTL freeze** is declared at the commit that adds this line. The outline is fixed from it at 53.0% starting
+**RTL freeze** is declared at commit 309810a. The outline is fixed from it at 53.0% starting
 utilization: a 3:2 die of 2,542.5 x 1,695.0 um (4,309,538 um2), derived in the Specification, section 9. A later RTL
 change needs a reason from a report, a review or a failing test.
 
@@ -28,7 +28,7 @@ sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement (func); -0.263 ns after the clock tree (run 12, earlier outline) | runs 13 and 12, RTL-freeze commit; sign-off not run |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.323 ns after the clock tree (func, run 13) | run 13, commit 309810a; sign-off not run |
 | Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | run 06, commit c61d94f; sign-off not run |
 | Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | run 06, commit c61d94f; own check needs the routed database |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
@@ -36,14 +36,14 @@ sign-off.
 | Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | not measured | needs the routed database |
 | Cycles a tile pair, four lanes | <= 13,500 | 12,176 | `signoff run --only design,bench`, commit 5b54783 |
 | Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
-| Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, RTL-freeze commit; the final netlist is not built |
+| Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, commit 309810a; the final netlist is not built |
 
 Sizes: 48,983 logic cells at synthesis, 58,481 placed instances at 54.9% utilization (run 13). The plan estimated
 32,500; why the design is larger and keeps four lanes is in `runs/r01_first_synthesis.rst`.
 
 ## Open items
 
-- Global route overflow (12,298 in run 12): the wrapper registers pile up at the channel mouths. Cause, attempts
+- Global route overflow (9,930 cells in run 13, from 20,749 in run 07): the wrapper registers pile up at the channel mouths. Cause, attempts
   and next steps are in `runs/r04_global_route.rst`.
 - Detailed routing, antenna repair, fill, the GDS, the hand-off views and the first complete
   `signoff run signoff/krill_ofe.toml` with every miss in `signoff/pending`.
