@@ -38,17 +38,18 @@ The attempts and their figures are listed below.
 
 .. table:: Global-route attempts
 
-   ===  ==========================================================  ================  ==========  =======
-   Run  Change                                                      Overflow (cells)  Over macro  CTS WNS
-   ===  ==========================================================  ================  ==========  =======
-   07   as committed, adjustments 0.65, 0.50, 0.15, 0.15            20,749            92%         -0.418
-   08   adjustments 0.30, 0.20, 0.10, 0.10                          15,045            92%         -0.418
-   09   wrapper cells moved into their macro's channel after GPL    20,214            92%         -1.153
-   10   as 09, 2,505 x 1,670 um outline, wider spine                19,998            92%         -0.944
-   11   as 10, ``keep`` on ``$aldff`` so no launch register merges  21,524            91%         -0.319
-   12   as 11, soft placement blockages over every column channel   12,298            85%         -0.263
-   13   as 12, frozen 2,542.5 x 1,695.0 um outline                  9,930             84%         -0.323
-   ===  ==========================================================  ================  ==========  =======
+   ===  ============================================================  ================  ==========  =======
+   Run  Change                                                        Overflow (cells)  Over macro  CTS WNS
+   ===  ============================================================  ================  ==========  =======
+   07   as committed, adjustments 0.65, 0.50, 0.15, 0.15              20,749            92%         -0.418
+   08   adjustments 0.30, 0.20, 0.10, 0.10                            15,045            92%         -0.418
+   09   wrapper cells moved into their macro's channel after GPL      20,214            92%         -1.153
+   10   as 09, 2,505 x 1,670 um outline, wider spine                  19,998            92%         -0.944
+   11   as 10, ``keep`` on ``$aldff`` so no launch register merges    21,524            91%         -0.319
+   12   as 11, soft placement blockages over every column channel     12,298            85%         -0.263
+   13   as 12, frozen 2,542.5 x 1,695.0 um outline                    9,930             84%         -0.323
+   14   as 13, each wrapper cell at the x of the macro pin it serves  4,399             98%         -0.437
+   ===  ============================================================  ================  ==========  =======
 
 Run 09 alone did not help because the merged registers still served several channels. Run 11 removed the write-data
 nets from the overflow but left the read data. Run 12 kept the placer's logic in the spine and lowered the
@@ -59,10 +60,12 @@ buffer nets.
 4 State and next steps
 ======================
 
-The committed flow has runs 11 and 12's changes and the outline fixed at RTL freeze (run 13), which brought the
-overflow to 9,930 cells, 6,404 of them horizontal. Global routing still overflows, so detailed routing, the GDS and the complete sign-off run were
-not started. The next steps follow from the remaining overflow and the placement picture of run 13 (``runs/place.png``). The
-wrapper cells are clamped into their channel at the nearest point, so most of them pile up at the channel mouths,
-where every bus of the channel also turns into the spine. They should instead be spread along the macro's pin edge,
-each near the pin it drives or takes. The 0.65 and 0.50 adjustments on Metal2 and Metal3 should also be reconsidered,
-since run 08 showed that they cost about a quarter of the overflow.
+The committed flow has the changes of runs 11, 12 and 14 and the outline fixed at RTL freeze. Run 13 brought the
+overflow to 9,930 cells, 6,404 of them horizontal, with the wrapper cells piled up at the channel mouths. Run 14
+places each wrapper cell just off its macro's pin edge at the x of the pin that it drives or takes, which removed
+almost all of the horizontal overflow (61 cells) and left 4,338 vertical, nearly all over macros, on repair-buffer
+nets. Global routing still overflows, so detailed routing, the GDS and the complete sign-off run were not started. The next steps follow from the remaining overflow. The vertical overflow over the macros is on nets of buffers that
+repair placed across a column from their loads, so the repair after placement should be kept from crossing a macro
+(or such buffers moved to the channel of their load). The 0.65 and 0.50 adjustments on Metal2 and Metal3 should
+also be reconsidered, since run 08 showed that they cost about a quarter of the overflow. Clock-tree WNS went from
+-0.323 to -0.437 ns with run 14 and must be watched.

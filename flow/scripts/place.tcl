@@ -32,7 +32,7 @@ global_placement {*}$placement_args
 # Metal4 are blocked and Metal5 runs across). The global placer left some of
 # them a channel away, and global routing then overflowed over the flow banks.
 # Placement regions made the global placer diverge (GPL-0305), so the cells
-# are moved into the channel here and legalized with the rest.
+# are moved here and legalized with the rest.
 set banks [find_banks]
 set channels [channel_boxes]
 set channel_wrappers [dict create \
@@ -45,28 +45,60 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
 set block [ord::get_db_block]
 set inset [expr {$pin_edge_halo + 2.0}]
+
+# The x of the macro pin that a cell drives or takes, or nothing.
+proc macro_pin_x {inst macro} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] == 0 && [$iterm isInputSignal] == 0} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $macro} {
+        set box [$other getBBox]
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return ""
+}
+
+# Each cell goes to its channel, at the x of the macro pin that it serves and
+# just off the macro's pin edge, so that the registers line the pin edge
+# instead of piling up at the channel mouth.
 foreach channel [dict keys $channel_wrappers] {
   lassign [dict get $channels $channel] llx lly urx ury
   set low_x  [to_dbu [expr {$llx + $inset}]]
   set high_x [to_dbu [expr {$urx - $inset}]]
-  set low_y  [to_dbu [expr {$lly + $inset}]]
-  set high_y [to_dbu [expr {$ury - $inset}]]
   set moved 0
   set members 0
   foreach macro [dict get $channel_wrappers $channel] {
     set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+    lassign [macro_box $macro] macro_llx macro_lly macro_urx macro_ury
+    if {[$macro getOrient] eq "MX"} {
+      set edge_y [to_dbu [expr {$macro_ury + $inset}]]
+    } else {
+      set edge_y [to_dbu [expr {$macro_lly - $inset}]]
+    }
     foreach inst [$block getInsts] {
       if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isBlock]} {
         continue
       }
       incr members
+      set master [$inst getMaster]
       lassign [$inst getLocation] x y
-      set new_x [expr {min(max($x, $low_x), $high_x - [[$inst getMaster] getWidth])}]
-      set new_y [expr {min(max($y, $low_y), $high_y - [[$inst getMaster] getHeight])}]
-      if {$new_x != $x || $new_y != $y} {
-        $inst setLocation $new_x $new_y
-        incr moved
+      set pin_x [macro_pin_x $inst $macro]
+      if {$pin_x ne ""} {
+        set x $pin_x
       }
+      set new_x [expr {min(max($x, $low_x), $high_x - [$master getWidth])}]
+      if {[$macro getOrient] eq "MX"} {
+        set new_y $edge_y
+      } else {
+        set new_y [expr {$edge_y - [$master getHeight]}]
+      }
+      $inst setLocation $new_x $new_y
+      incr moved
     }
   }
   puts [format "channel %-3s %4d wrapper cells, %4d moved in" $channel $members $moved]

@@ -9,7 +9,7 @@ chip's IEEE 1149.1 TAP.
 
 ![Placed krill_ofe](runs/place.png)
 
-The picture is the placed design on the frozen outline (run 13, `make picture`): frame and coefficient memories in
+The picture is the placed design on the frozen outline (run 14, `make picture`): frame and coefficient memories in
 the west column, the flow memories in the east column, logic in the spine and each macro's launch and capture
 registers in the channel that its pins face.
 
@@ -28,7 +28,7 @@ sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.323 ns after the clock tree (func, run 13) | run 13, commit 309810a; sign-off not run |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.437 ns after the clock tree (func, run 14) | run 14, the commit after e066e4a; sign-off not run |
 | Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | run 06, commit c61d94f; sign-off not run |
 | Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | run 06, commit c61d94f; own check needs the routed database |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
@@ -38,12 +38,12 @@ sign-off.
 | Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
 | Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, commit 309810a; the final netlist is not built |
 
-Sizes: 48,983 logic cells at synthesis, 58,481 placed instances at 54.9% utilization (run 13). The plan estimated
+Sizes: 48,983 logic cells at synthesis, 57,541 placed instances at 54.6% utilization (run 14). The plan estimated
 32,500; why the design is larger and keeps four lanes is in `runs/r01_first_synthesis.rst`.
 
 ## Open items
 
-- Global route overflow (9,930 cells in run 13, from 20,749 in run 07): the wrapper registers pile up at the channel mouths. Cause, attempts
+- Global route overflow (4,399 cells in run 14, from 20,749 in run 07), nearly all over macros on repair-buffer nets. Cause, attempts
   and next steps are in `runs/r04_global_route.rst`.
 - Detailed routing, antenna repair, fill, the GDS, the hand-off views and the first complete
   `signoff run signoff/krill_ofe.toml` with every miss in `signoff/pending`.
