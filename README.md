@@ -28,7 +28,7 @@ sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.437 ns after the clock tree (func, run 14) | run 14, the commit after e066e4a; sign-off not run |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.437 ns after the clock tree (func, run 14) | run 14, commit d5ee5dc; sign-off not run |
 | Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | run 06, commit c61d94f; sign-off not run |
 | Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | run 06, commit c61d94f; own check needs the routed database |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
