@@ -1,0 +1,34 @@
+==========
+Run Table
+==========
+
+1 Runs
+======
+
+Each run that decided something is listed below with its stage and main figures. Timing is the flow's own report at
+the slow corner (1.08 V, 125 C) with the func SDC, 0.26 ns setup uncertainty and 5% derates, unless the source says
+sign-off. Area is standard-cell area without the macros. A dash means the stage does not report the figure.
+
+.. table:: Runs
+
+   ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
+   Run  Commit   Stage                               WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Cells   Record
+   ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
+   01   87aed85  synthesis (quick, 4 / 2)            -         -         -       -         -    674,930     39,572  ``r01_first_synthesis.rst``
+   02   c61d94f  synthesis (flow)                    -         -         -       -         -    702,618     47,540  ``r01_first_synthesis.rst``
+   03   c61d94f  placement, no repair                -4.562    -1,018.8  -       -         -    764,552     54,718  ``r03_placement.rst``
+   04   c61d94f  placement, repair                   -1.098    -15.5     -       -         -    864,821     55,171  ``r03_placement.rst``
+   05   c61d94f  placement, chains removed           -0.295    -2.99     -       -         -    871,727     56,067  ``r03_placement.rst``
+   06   c61d94f  clock tree                          -0.418    -1.57     +0.050  -         -    916,464     58,187  ``r03_placement.rst``
+   07   c61d94f  global route, 5 iterations          -         -         -       20,749    -    -           -       ``r04_global_route.rst``
+   08   c61d94f  global route, low adjustments       -         -         -       15,045    -    -           -       ``r04_global_route.rst``
+   11   309810a  clock tree, registers unmerged      -0.319    -         -       21,524    -    -           -       ``r04_global_route.rst``
+   12   309810a  clock tree, channel blockages       -0.263    -         -       12,298    -    -           -       ``r04_global_route.rst``
+   13   309810a  placement, frozen outline           -0.161    -1.63     -       9,930     -    950,345     58,481  ``r04_global_route.rst``
+   14   d5ee5dc  clock tree, pin-edge wrapper cells  -0.437    -         -       4,399     -    939,197     57,541  ``r04_global_route.rst``
+   ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
+
+Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
+report of a five-iteration global route. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
+declares RTL freeze; runs 11 and 12 used a 2,505 x 1,670 um outline, run 13 the frozen one. Run 01 also synthesized two lanes (31,320 cells),
+and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run.
