@@ -22,7 +22,7 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then \
 COMMON    := flow/common.tcl flow/krill_ofe/setup.tcl
 export SDC_FILE
 
-.PHONY: synth floorplan place cts route final picture ci-flow ci-check \
+.PHONY: synth floorplan place cts grt route final views picture ci-flow ci-check \
         check-floorplan check-floorplan-fault clean-flow
 
 # ----------------------------------------------------------------------------
@@ -70,8 +70,12 @@ cts: place
 	$(call run_stage,cts,$(BUILD)/place.odb $(SDC_FILE) flow/scripts/cts.tcl \
 	  flow/krill_ofe/clock.tcl $(COMMON),$(BUILD)/cts.odb,$(OPENROAD_RUN) flow/scripts/cts.tcl)
 
-route: cts
-	$(call run_stage,route,$(BUILD)/cts.odb $(SDC_FILE) flow/scripts/route.tcl $(COMMON),\
+grt: cts
+	$(call run_stage,grt,$(BUILD)/cts.odb $(SDC_FILE) flow/scripts/grt.tcl $(COMMON),\
+	  $(BUILD)/grt.odb,$(OPENROAD_RUN) flow/scripts/grt.tcl)
+
+route: grt
+	$(call run_stage,route,$(BUILD)/grt.odb $(SDC_FILE) flow/scripts/route.tcl $(COMMON),\
 	  $(BUILD)/route.odb,$(OPENROAD_RUN) flow/scripts/route.tcl)
 
 final: route
@@ -79,6 +83,23 @@ final: route
 	  $(BUILD)/final.odb,$(OPENROAD_RUN) flow/scripts/final.tcl)
 	$(call run_stage,gds,$(BUILD)/final.def flow/scripts/gds.py,$(BUILD)/final.gds,\
 	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(BUILD))
+
+# Hand-off views: the abstract and SPEF first, then a Liberty model for each
+# corner and an SDC for each mode, each in a session of its own.
+VIEWS      := $(BUILD)/views
+VIEW_DEPS  := $(VIEWS)/$(DESIGN).spef flow/scripts/views.tcl $(COMMON) $(wildcard constraints/*.sdc)
+VIEW_RUN    = env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl
+
+views: final
+	$(call run_stage,abstract,$(BUILD)/final.odb flow/scripts/views.tcl $(COMMON),\
+	  $(VIEWS)/$(DESIGN).spef,$(call VIEW_RUN,abstract))
+	$(call run_stage,slow,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_slow.lib,$(call VIEW_RUN,slow))
+	$(call run_stage,typ,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_typ.lib,$(call VIEW_RUN,typ))
+	$(call run_stage,fast,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_fast.lib,$(call VIEW_RUN,fast))
+	$(call run_stage,sdc_func,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_func.sdc,$(call VIEW_RUN,sdc_func))
+	$(call run_stage,sdc_mbist,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_mbist.sdc,$(call VIEW_RUN,sdc_mbist))
+	$(call run_stage,sdc_shift,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_shift.sdc,$(call VIEW_RUN,sdc_shift))
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS)/
 
 picture: place
 	$(call run_stage,picture,$(BUILD)/place.odb flow/scripts/picture.py flow/scripts/picture.tcl,\
@@ -124,6 +145,6 @@ clean-flow:
 include scripts/checks.mk
 
 .PHONY: signoff
-signoff: final
+signoff: final views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory own-checks

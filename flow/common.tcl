@@ -103,7 +103,7 @@ proc open_stage {stage corners} {
   global build_dir
   read_db $build_dir/$stage.odb
   read_timing_views $corners
-  if {$stage in {cts route final}} {
+  if {$stage in {cts grt route final}} {
     set ::clock_tree_built 1
   }
   read_constraints
@@ -229,6 +229,189 @@ proc channel_boxes {} {
     dict set channels E$bank [list $upper_llx $lower_ury $core_urx $upper_lly]
   }
   return $channels
+}
+
+# ----------------------------------------------------------------------------
+# Channel crossings
+# ----------------------------------------------------------------------------
+# No signal can cross a macro vertically: Metal1 to Metal4 are blocked over
+# it and Metal5 runs across. A net between a channel and the rest of the die
+# gets a buffer at the channel's mouth, inside the spine, so that its wire
+# runs along the channel and the rest runs in the spine. Left alone, repair
+# buffers the net's Steiner tree where it crosses a macro, and legalization
+# puts those buffers into another channel.
+
+# Channel of a point in um, or nothing. Pins on a macro's edge count.
+proc channel_at {channels x y} {
+  dict for {channel box} $channels {
+    lassign $box llx lly urx ury
+    if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+proc box_center_um {box} {
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Point of a pin in um. A macro's pin lies just inside its edge, so it is
+# moved onto the edge that holds it.
+proc iterm_point {iterm} {
+  global macro_pin_reach
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [box_center_um [$inst getBBox]]
+  }
+  lassign [box_center_um [$iterm getBBox]] x y
+  lassign [macro_box $inst] - lly - ury
+  if {$y - $lly < $macro_pin_reach} {
+    set y $lly
+  } elseif {$ury - $y < $macro_pin_reach} {
+    set y $ury
+  }
+  return [list $x $y]
+}
+
+# Mouth of each channel in um: the x just inside the spine, and the span of
+# y clear of the macros' pin-edge keep-outs.
+proc channel_mouths {channels} {
+  global spine_left spine_right mouth_buffer_inset pin_edge_halo
+  lassign [core_box] core_llx - - -
+  set mouths [dict create]
+  dict for {channel box} $channels {
+    lassign $box - lly - ury
+    if {[string match W* $channel]} {
+      set x [expr {$core_llx + $spine_left + $mouth_buffer_inset}]
+    } else {
+      set x [expr {$core_llx + $spine_right - $mouth_buffer_inset}]
+    }
+    dict set mouths $channel [list $x [expr {$lly + $pin_edge_halo}] [expr {$ury - $pin_edge_halo}]]
+  }
+  return $mouths
+}
+
+# Nets that reach a clock pin, a supply or a tie cell are left alone, and so
+# are the reset and scan-enable trees: repair clusters their loads by place,
+# and a mouth buffer would only add a stage to the recovery paths.
+proc crossing_candidate {net} {
+  global mouth_fanout_max
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    return 0
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $mouth_fanout_max + 1} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK A_CLK A_BIST_CLK}} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Driver and loads of a net by region ("" is the spine and the rest).
+# Driver and loads of a net by region ("" is the spine and the rest), with
+# the y of each.
+proc net_regions {channels net} {
+  set driver [list 0 "" 0.0]
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    lassign [iterm_point $iterm] x y
+    set region [channel_at $channels $x $y]
+    if {[$iterm isOutputSignal]} {
+      set driver [list 1 $region $y]
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend loads $region [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [box_center_um [$bterm getBBox]] x y
+    set region [channel_at $channels $x $y]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [list 1 $region $y]
+    } else {
+      dict lappend loads $region [list [$bterm getName] $y]
+    }
+  }
+  return [list {*}$driver $loads]
+}
+
+# The buffer sits at the mouth, level with the pins that it serves in the
+# channel, so that the mouth buffers of one channel spread over its height.
+proc mouth_buffer {net pins y channel mouths suffix} {
+  global mouth_buffer_cell
+  set name "mouth_${channel}_${suffix}"
+  set found {}
+  foreach pin $pins {
+    lappend found {*}[get_pins -quiet $pin]
+  }
+  if {[llength $found] != [llength $pins]} {
+    error "[llength $found] of [llength $pins] load pins found"
+  }
+  lassign [dict get $mouths $channel] x low high
+  set y [expr {min(max($y, $low), $high)}]
+  insert_buffer -buffer_cell $mouth_buffer_cell -net [get_nets [$net getName]] \
+    -load_pins $found -location [list $x $y] -buffer_name $name -net_name ${name}_net
+}
+
+# First the nets driven from inside a channel, whose loads elsewhere are
+# moved behind a mouth buffer; then the nets driven from outside, whose loads
+# in each channel are. A port among the loads is left on the driver's side.
+proc buffer_channel_crossings {} {
+  set channels [channel_boxes]
+  set mouths [channel_mouths $channels]
+  set block [ord::get_db_block]
+  set count 0
+  set skipped 0
+  foreach pass {outbound inbound} {
+    foreach net [$block getNets] {
+      if {![crossing_candidate $net]} {
+        continue
+      }
+      lassign [net_regions $channels $net] driver_found driver_region driver_y loads
+      if {!$driver_found} {
+        continue
+      }
+      set groups {}
+      if {$pass eq "outbound" && $driver_region ne ""} {
+        set away {}
+        dict for {region members} $loads {
+          if {$region ne $driver_region} {
+            lappend away {*}[lsearch -all -inline -glob -index 0 $members */*]
+          }
+        }
+        if {[llength $away] > 0} {
+          lappend groups [list $driver_region $driver_y $away]
+        }
+      } elseif {$pass eq "inbound"} {
+        dict for {region members} $loads {
+          set inside [lsearch -all -inline -glob -index 0 $members */*]
+          if {$region ne "" && $region ne $driver_region && [llength $inside] > 0} {
+            set y [mean_of [lmap member $inside {lindex $member 1}]]
+            lappend groups [list $region $y $inside]
+          }
+        }
+      }
+      foreach group $groups {
+        lassign $group channel y members
+        set pins [lmap member $members {lindex $member 0}]
+        if {[catch {mouth_buffer $net $pins $y $channel $mouths $count} message]} {
+          incr skipped
+          puts "channel crossing of [$net getName] left: $message"
+          continue
+        }
+        incr count
+      }
+    }
+  }
+  puts "channel crossings: $count mouth buffers inserted, $skipped nets left"
 }
 
 # ----------------------------------------------------------------------------

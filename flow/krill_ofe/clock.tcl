@@ -221,6 +221,82 @@ foreach channel [dict keys $channels] {
 }
 
 # ----------------------------------------------------------------------------
+# BIST clock branches
+# ----------------------------------------------------------------------------
+# Each BIST clock gate serves wrappers in both columns. Left to the tree
+# builder, its tree started at the gate in the spine and reached the far flow
+# banks 1.8 ns later, over the insertion limit. Below the gate a hub drives a
+# register tap at the mouth of each channel that it serves and a macro tap
+# for the channel's BIST clock pins, as the main clock's hubs do.
+proc channel_of_sink {pin} {
+  global macro_channel spine_x1 east_x1
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return macro_[dict get $macro_channel $inst]
+  }
+  lassign [$inst getLocation] x y
+  set x [to_um $x]
+  set y [to_um $y]
+  if {$x < $spine_x1} {
+    return [nearest_channel W $y]
+  }
+  if {$x > $east_x1} {
+    return [nearest_channel E $y]
+  }
+  return spine
+}
+
+set bist_gate_nets {}
+set bist_tap_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" ||
+      ![string match u_memories.u_bist_clock_gate_* [$inst getName]]} {
+    continue
+  }
+  set gate_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set gate_net [[$iterm getNet] getName]
+    }
+  }
+  lappend bist_gate_nets $gate_net
+  regexp {u_bist_clock_gate_(\d+)} [$inst getName] -> group
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_x [to_um $gate_x]
+  set gate_y [to_um $gate_y]
+  set hub [place_clock_buffer $gate_net [input_pins $gate_net] $cts_root_buffer \
+    clock_bist${group}_hub $gate_x $gate_y]
+  set groups [dict create]
+  foreach pin [input_pins $hub] {
+    dict lappend groups [channel_of_sink $pin] $pin
+  }
+  dict for {key pins} $groups {
+    if {$key eq "spine"} {
+      lappend bist_tap_nets [place_clock_buffer $hub $pins $cts_tap_buffer \
+        clock_bist${group}_tap_spine $gate_x $gate_y]
+      continue
+    }
+    set channel [regsub {^macro_} $key ""]
+    lassign [dict get $channels $channel] llx lly urx ury
+    set mid_y [expr {($lly + $ury) / 2.0}]
+    if {[string match macro_* $key]} {
+      set pin_x 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set pin_x [expr {$pin_x + [to_um $x] / [llength $pins]}]
+      }
+      lappend macro_nets [place_clock_buffer $hub $pins $cts_macro_buffer \
+        clock_bist${group}_macro_$channel $pin_x $mid_y]
+    } else {
+      set mouth_x [expr {[string match W* $channel] ? $urx : $llx}]
+      lappend bist_tap_nets [place_clock_buffer $hub $pins $cts_tap_buffer \
+        clock_bist${group}_tap_$channel $mouth_x $mid_y]
+    }
+  }
+  puts [format "BIST clock %d: %d branches" $group [dict size $groups]]
+}
+
+# ----------------------------------------------------------------------------
 # Leaf tree
 # ----------------------------------------------------------------------------
 # The tree builder works only below the taps and on the gated clocks, so the
@@ -233,13 +309,14 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [[$iterm getNet] getName] ni $bist_gate_nets} {
       lappend gated_nets [[$iterm getNet] getName]
     }
   }
 }
 
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $bist_tap_nets] \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -58,6 +58,12 @@ set spine_halo           12.0
 set mouth_depth          30.0
 set row_min_width        20.0
 
+# Buffers between a channel and the spine, just inside the spine
+set mouth_buffer_cell    sg13g2_buf_4
+set mouth_buffer_inset   15.0
+set macro_pin_reach      5.0
+set mouth_fanout_max     32
+
 # Signal pins
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
@@ -139,8 +145,21 @@ set max_buffer_percent   20
 # Global routing
 # ----------------------------------------------------------------------------
 set layer_adjustment     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set grt_iterations       50
+set antenna_margin       20
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set droute_iterations    64
 
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 set fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_cell         sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+set extraction_rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

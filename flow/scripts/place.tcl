@@ -113,6 +113,11 @@ set_scan_config
 execute_dft_plan
 eliminate_dead_logic
 buffer_ports -outputs
+
+# ----------------------------------------------------------------------------
+# Channel crossings
+# ----------------------------------------------------------------------------
+buffer_channel_crossings
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

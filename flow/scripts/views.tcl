@@ -1,0 +1,57 @@
+# ============================================================================
+# views.tcl
+# Hand-off views of the routed block, one kind or corner per session
+# ============================================================================
+
+# Run with VIEW set to one of:
+#   abstract   LEF abstract and SPEF from the extraction rules
+#   slow typ fast
+#              Liberty timing model at that corner, from the SPEF
+#   sdc_MODE   SDC of that mode, with the clocks propagated
+
+source flow/common.tcl
+set view     $::env(VIEW)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Abstract and parasitics
+# ----------------------------------------------------------------------------
+if {$view eq "abstract"} {
+  read_db $build_dir/final.odb
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+  define_process_corner -ext_model_index 0 typ
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $view_dir/$design_name.spef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# Each corner in a session of its own: with several corners loaded, the fast
+# model takes the slow corner's clock-to-output delays.
+if {$view in {slow typ fast}} {
+  read_db $build_dir/final.odb
+  read_timing_views $view
+  set ::clock_tree_built 1
+  read_sdc constraints/${design_name}_func.sdc
+  read_spef $view_dir/$design_name.spef
+  write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
+    $view_dir/${design_name}_$view.lib
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------------
+if {[regexp {^sdc_(func|mbist|shift)$} $view -> mode]} {
+  read_db $build_dir/final.odb
+  read_timing_views slow
+  set ::clock_tree_built 1
+  read_sdc constraints/${design_name}_$mode.sdc
+  write_sdc -no_timestamp $view_dir/${design_name}_$mode.sdc
+  exit
+}
+
+error "VIEW must be abstract, slow, typ, fast, sdc_func, sdc_mbist or sdc_shift, not $view"
