@@ -357,6 +357,11 @@ pin edge in its channel, and the channels carry the buses to the spine on Metal3
 the core edge and back to back, so halos are needed only on pin edges and toward the spine. The channel mouths have
 soft placement blockages against over-filling.
 
+No signal crosses a macro vertically, since Metal1 to Metal4 are blocked over it and Metal5 runs across. Every net
+between a channel and the spine, or between two channels, therefore passes a buffer at the channel's mouth, just
+inside the spine and level with the pins it serves: the wire runs along the channel, and the rest of the net in the
+spine. Nets of more than 32 loads (the reset and scan-enable trees) are buffered by place instead.
+
 10 Power grid
 =============
 
@@ -378,6 +383,10 @@ The clock enters on the north edge over the spine. A buffered trunk runs to the 
 channel and to the spine's quarters, with double-width, double-spacing wires above the leaf buffers. The leaf
 buffers drive at most eight sinks, and both clock pins of every macro are sinks. The macro clock pins are clocked
 about 0.5 ns ahead of the registers around them.
+
+Each BIST clock gate serves wrappers in both columns. Its output drives a hub buffer at the gate, and the hub a
+register tap at the mouth of each channel that the gate serves and a macro tap for that channel's ``A_BIST_CLK``
+pins, so that the gated tree starts at the channel as the main tree does.
 
 The insertion delay is held to at most 3.0 ns at every flop and macro clock pin in every mode and corner, to balance
 with the ISP and DMA neighbours. The planned insertion delay is 2.2 ns at the slow corner.

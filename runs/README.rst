@@ -26,9 +26,14 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    12   309810a  clock tree, channel blockages       -0.263    -         -       12,298    -    -           -       ``r04_global_route.rst``
    13   309810a  placement, frozen outline           -0.161    -1.63     -       9,930     -    950,345     58,481  ``r04_global_route.rst``
    14   d5ee5dc  clock tree, pin-edge wrapper cells  -0.437    -         -       4,399     -    939,197     57,541  ``r04_global_route.rst``
+   15   -        placement, mouth buffers, all nets  -0.889    -111.5    -       81        -    957,506     58,923  ``r05_channel_crossings.rst``
+   16   -        placement, mouth buffers, 32 loads  -0.161    -1.73     -       11        -    957,218     58,979  ``r05_channel_crossings.rst``
+   17   fee6a82  clock tree, BIST clock branches     -0.386    -3.96     +0.046  -         -    -           -       ``r05_channel_crossings.rst``
+   18   fee6a82  global route, repair, antennas      -0.545    -4.98     -0.174  0         -    1,030,138   63,001  ``r05_channel_crossings.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
-report of a five-iteration global route. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
+report of a five-iteration global route, except run 18's, which is the 50-iteration global-route stage. Runs 15 and 16
+were made from the working tree before commit fee6a82, which holds run 16's placement unchanged. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
 declares RTL freeze; runs 11 and 12 used a 2,505 x 1,670 um outline, run 13 the frozen one. Run 01 also synthesized two lanes (31,320 cells),
 and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run.

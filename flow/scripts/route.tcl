@@ -18,8 +18,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
-  -output_drc $report_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+# The layer range is the one that open_stage sets.
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # ----------------------------------------------------------------------------

@@ -15,8 +15,9 @@ registers in the channel that its pins face.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow through the clock tree are in
-place. Global routing still overflows, so detailed routing, the GDS and the first complete `signoff run` are open.
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global routing are in
+place. Global routing converges with no overflow and no antenna violation (run 18, commit fee6a82). Detailed
+routing, the GDS, the hand-off views and the first complete `signoff run` are open.
 
 **RTL freeze** is declared at commit 309810a. The outline is fixed from it at 53.0% starting
 utilization: a 3:2 die of 2,542.5 x 1,695.0 um (4,309,538 um2), derived in the Specification, section 9. A later RTL
@@ -28,9 +29,9 @@ sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement, -0.437 ns after the clock tree (func, run 14) | run 14, commit d5ee5dc; sign-off not run |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.050 ns (func and shift, after the clock tree) | run 06, commit c61d94f; sign-off not run |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.86 ns (func, slow corner, after the clock tree) | run 06, commit c61d94f; own check needs the routed database |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement (run 16), -0.386 ns after the clock tree (run 17), -0.545 ns after repair at global route (func, run 18) | runs 17 and 18, commit fee6a82; sign-off not run |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.046 ns after the clock tree (run 17), -0.174 ns at global route (func, run 18) | runs 17 and 18, commit fee6a82; sign-off not run |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.915 ns after the clock tree (run 17), 3.108 ns at global route (func, slow corner, run 18) | runs 17 and 18, commit fee6a82; own check needs the routed database |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
 | Static IR drop at 1.25 x peak power | <= 2% a rail | not measured | needs the routed database |
 | Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | not measured | needs the routed database |
@@ -38,13 +39,17 @@ sign-off.
 | Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
 | Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, commit 309810a; the final netlist is not built |
 
-Sizes: 48,983 logic cells at synthesis, 57,541 placed instances at 54.6% utilization (run 14). The plan estimated
+Sizes: 48,983 logic cells at synthesis, 58,979 placed instances at 55.0% utilization (run 16), 63,001 instances
+at 56.8% after repair at global route (run 18). The plan estimated
 32,500; why the design is larger and keeps four lanes is in `runs/r01_first_synthesis.rst`.
 
 ## Open items
 
-- Global route overflow (4,399 cells in run 14, from 20,749 in run 07), nearly all over macros on repair-buffer nets. Cause, attempts
-  and next steps are in `runs/r04_global_route.rst`.
+- Setup at the slow corner: -0.545 ns after repair at global route (run 18), on the relaxation lanes' `term2` and the
+  coefficient unit's `residual_c` paths.
+- Clock insertion delay of the BIST-gated registers: 3.108 ns at global route (run 18), over the 3.0 ns limit; hold
+  after global route (-0.174 ns). Both need the extracted routed design. Global-route history and the fixes that made
+  it converge are in `runs/r04_global_route.rst` and `runs/r05_channel_crossings.rst`.
 - Detailed routing, antenna repair, fill, the GDS, the hand-off views and the first complete
   `signoff run signoff/krill_ofe.toml` with every miss in `signoff/pending`.
 - The project's own checks on the routed database (`make own-checks`): insertion delay, EM and IR at 1.25 x peak,
@@ -81,8 +86,9 @@ Python 3 runs the model.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
-| `make cts`, `make route`, `make final` | the later stages, each from the previous stage's database |
-| `make signoff` | every stage to the GDS, then `signoff run` and the project's own checks (`make own-checks`) |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the previous stage's database (`grt`: global route, repair, antennas; `route`: fill, detailed route) |
+| `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF, Liberty at the slow, typical and fast corners, SDC per mode, GDS and netlist |
+| `make signoff` | every stage to the GDS and the views, then `signoff run` and the project's own checks (`make own-checks`) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/krill_ofe.toml` | the sign-off |
 | `python3 model/cases.py` | regenerates the test vectors and `runs/model_epe.txt` |
