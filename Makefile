@@ -22,7 +22,7 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then \
 COMMON    := flow/common.tcl flow/krill_ofe/setup.tcl
 export SDC_FILE
 
-.PHONY: synth floorplan place cts grt route final views picture ci-flow ci-check \
+.PHONY: synth floorplan place cts grt route final views route-picture picture ci-flow ci-check \
         check-floorplan check-floorplan-fault clean-flow
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,12 @@ views: final
 	$(call run_stage,sdc_mbist,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_mbist.sdc,$(call VIEW_RUN,sdc_mbist))
 	$(call run_stage,sdc_shift,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_shift.sdc,$(call VIEW_RUN,sdc_shift))
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS)/
+
+route-picture: final
+	$(call run_stage,route_picture,$(BUILD)/final.def flow/scripts/picture.py,$(BUILD)/reports/route.png,\
+	  $(PYTHON) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/reports/route.png routed)
+	@mkdir -p runs
+	cp $(BUILD)/reports/route.png runs/route.png
 
 picture: place
 	$(call run_stage,picture,$(BUILD)/place.odb flow/scripts/picture.py flow/scripts/picture.tcl,\

@@ -30,10 +30,13 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    16   -        placement, mouth buffers, 32 loads  -0.161    -1.73     -       11        -    957,218     58,979  ``r05_channel_crossings.rst``
    17   fee6a82  clock tree, BIST clock branches     -0.386    -3.96     +0.046  -         -    -           -       ``r05_channel_crossings.rst``
    18   fee6a82  global route, repair, antennas      -0.545    -4.98     -0.174  0         -    1,030,138   63,001  ``r05_channel_crossings.rst``
+   19   8e09aaf  detailed route, sign-off            -1.619 S  -92.92 S  pass S  -         0    1,030,138   63,001  ``r06_first_signoff.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
 report of a five-iteration global route, except run 18's, which is the 50-iteration global-route stage. Runs 15 and 16
-were made from the working tree before commit fee6a82, which holds run 16's placement unchanged. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
+were made from the working tree before commit fee6a82, which holds run 16's placement unchanged. S marks sign-off's
+figures on extracted parasitics (run 19: setup in func and mbist at the slow corner; hold passes everywhere); DRC is the
+detailed router's count. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
 declares RTL freeze; runs 11 and 12 used a 2,505 x 1,670 um outline, run 13 the frozen one. Run 01 also synthesized two lanes (31,320 cells),
 and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run.

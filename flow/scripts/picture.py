@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.py
-# Layout picture of a placed DEF with KLayout
+# Layout picture of a placed or routed DEF with KLayout
 # ============================================================================
 
 import os
@@ -19,6 +19,14 @@ STYLE = [
     ("15/0",   0x58a058, 0x58a058, 0),
     ("17/0",   0xc8a030, 0xc8a030, 0),
     ("1001/0", 0xd02020, 0xd02020, 0),
+]
+
+
+# Signal layers of a routed DEF, drawn over the cell outlines
+ROUTED_STYLE = [
+    ("9/0",    0xb8c8e8, 0xb8c8e8, 0),
+    ("11/0",   0xe8c0b0, 0xe8c0b0, 0),
+    ("13/0",   0x9cc89c, 0x9cc89c, 0),
 ]
 
 
@@ -64,6 +72,8 @@ def mark_macros_and_pins(layout):
 
 def main():
     def_file, png_file = sys.argv[1], sys.argv[2]
+    routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
+    style = STYLE[:2] + ROUTED_STYLE + STYLE[2:] if routed else STYLE
     layout = read_layout(def_file)
     mark_macros_and_pins(layout)
 
@@ -75,7 +85,7 @@ def main():
     cell_view = view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for source, fill, frame, dither in STYLE:
+    for source, fill, frame, dither in style:
         node = lay.LayerPropertiesNode()
         node.source = "%s@%d" % (source, cell_view + 1)
         node.fill_color = fill

@@ -7,17 +7,21 @@ and signed 16-bit u and v leave on a second 64-bit AXI4-Stream. It is implemente
 IHP SG13G2 at 115 MHz, with fifteen single-port SRAM macros, full scan, clock gating and memory BIST behind the
 chip's IEEE 1149.1 TAP.
 
-![Placed krill_ofe](runs/place.png)
+![Routed krill_ofe](runs/route.png)
 
-The picture is the placed design on the frozen outline (run 14, `make picture`): frame and coefficient memories in
-the west column, the flow memories in the east column, logic in the spine and each macro's launch and capture
-registers in the channel that its pins face.
+The picture is the routed design of run 19 (`make route-picture`): frame and coefficient memories in the west column,
+the flow memories in the east column, logic in the spine, each macro's launch and capture registers in the channel
+that its pins face, Metal5 (green) over the macros and TopMetal1 supply straps (gold). The placed design is in
+`runs/place.png` (run 14).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global routing are in
-place. Global routing converges with no overflow and no antenna violation (run 18, commit fee6a82). Detailed
-routing, the GDS, the hand-off views and the first complete `signoff run` are open.
+The design is **not signed off**. The flow runs from RTL to a routed GDS: global routing converges with no overflow
+(run 18) and detailed routing ends with no violation (run 19). The first complete `signoff run signoff/krill_ofe.toml`
+ran on the routed design of run 19 (commit 8e09aaf); its lines and verdict are in `runs/r06_first_signoff.rst`, and
+every failing check is a row of `signoff/pending` with its figure. LVS, routing, IR, power, gatesim, equiv, hold in
+every mode and corner, bench, coverage and mutants pass; setup, electrical limits, clocks, antennas, the RTL
+comparison and one structure item fail.
 
 **RTL freeze** is declared at commit 309810a. The outline is fixed from it at 53.0% starting
 utilization: a 3:2 die of 2,542.5 x 1,695.0 um (4,309,538 um2), derived in the Specification, section 9. A later RTL
@@ -29,15 +33,15 @@ sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.161 ns after placement (run 16), -0.386 ns after the clock tree (run 17), -0.545 ns after repair at global route (func, run 18) | runs 17 and 18, commit fee6a82; sign-off not run |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.046 ns after the clock tree (run 17), -0.174 ns at global route (func, run 18) | runs 17 and 18, commit fee6a82; sign-off not run |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.915 ns after the clock tree (run 17), 3.108 ns at global route (func, slow corner, run 18) | runs 17 and 18, commit fee6a82; own check needs the routed database |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -1.619 ns, 203 endpoints, func and mbist (sign-off, extracted); -0.545 ns at global route (flow) | run 19 sign-off, commit 8e09aaf; run 18, commit fee6a82 |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | passes in every mode at every corner (sign-off) | run 19 sign-off, commit 8e09aaf |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.859 ns (func, slow corner, extracted) | `make check-insertion` on run 19, commit 8e09aaf |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | not measured | needs the routed database |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | not measured | needs the routed database |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | sign-off's ir check passes at the peak; the 1.25 x figure (`make check-ir`) is not yet read | run 19 sign-off, commit 8e09aaf |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | fails: VSS Metal1 rail at 1.447 of the derated limit beside the centre feed; every other layer and via within | `make check-em` on run 19, commit 8e09aaf |
 | Cycles a tile pair, four lanes | <= 13,500 | 12,176 | `signoff run --only design,bench`, commit 5b54783 |
 | Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
-| Four-state simulation after reset | no unknown control output | none unknown (RTL) | `make check-four-state`, commit 309810a; the final netlist is not built |
+| Four-state simulation after reset | no unknown control output | RTL: none unknown; final netlist: scan_out unknown in 434 of 440 samples | `make check-four-state` on run 19, commit 8e09aaf |
 
 Sizes: 48,983 logic cells at synthesis, 58,979 placed instances at 55.0% utilization (run 16), 63,001 instances
 at 56.8% after repair at global route (run 18). The plan estimated
@@ -45,17 +49,22 @@ at 56.8% after repair at global route (run 18). The plan estimated
 
 ## Open items
 
-- Setup at the slow corner: -0.545 ns after repair at global route (run 18), on the relaxation lanes' `term2` and the
-  coefficient unit's `residual_c` paths.
-- Clock insertion delay of the BIST-gated registers: 3.108 ns at global route (run 18), over the 3.0 ns limit; hold
-  after global route (-0.174 ns). Both need the extracted routed design. Global-route history and the fixes that made
-  it converge are in `runs/r04_global_route.rst` and `runs/r05_channel_crossings.rst`.
-- Detailed routing, antenna repair, fill, the GDS, the hand-off views and the first complete
-  `signoff run signoff/krill_ofe.toml` with every miss in `signoff/pending`.
-- The project's own checks on the routed database (`make own-checks`): insertion delay, EM and IR at 1.25 x peak,
-  scan shift through every chain, outline. They fail now with the missing input named. Only the four-state check has
-  run, on the RTL.
-- MBIST power by macro column against the functional peak (design review finding 5).
+Each sign-off miss of run 19 is a row of `signoff/pending`; the causes and next steps are in
+`runs/r06_first_signoff.rst`, section 4.
+
+- Setup at the slow corner (-1.619 ns, run 19): flow-bank BIST checker logic placed in the spine, weak cells on long
+  wires, and the reset tree of single-strength buffers. Repair after detailed routing, as a scripted ECO stage, is not
+  written yet.
+- Electrical limits after routing (slew, capacitance, fanout), a tree for tck, and the port skew of the u_flow_out
+  registers on the spine quarter taps.
+- Antennas: 49 nets in run 19. The route stage now repairs antennas on the routed wires and routes again; that stage has
+  not yet produced the judged database.
+- The RTL comparison of the SRAM wrappers' functional launch registers (638 registers), cause not yet found.
+- Unread inputs need `[[allow]]` entries with their reasons.
+- Own checks: supply current in a Metal1 rail beside the centre feed (check-em); scan_out unknown on the final netlist
+  (check-four-state); check-ir to be run on sign-off's report; MBIST power by macro column (design review finding 5)
+  is not measured, as there is no MBIST power run.
+- The hand-off views (`make views`) were built from run 19's database and are not yet checked against it.
 - The power sources in `signoff/krill_ofe.toml` are the TopMetal1 feed pins of the frozen floorplan.
 
 ## Layout of the repository
