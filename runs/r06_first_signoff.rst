@@ -73,14 +73,34 @@ first line.
                 u_memories.u_coef_0.addr_launch[0], ...
    PASS  ir           2 of 2 items passed, 718 s
    PASS  lvs          12 of 12 items passed, 893 s
+   FAIL  drc          3 of 4 items passed, 2181 s
+           fail rule/NW.b1: 3 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+                at (1753.24, 966.51) in krill_ofe, (848.48, 1148.78) in krill_ofe, (1753.24, 726.93) in krill_ofe
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 35 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for krill_ofe: run once with --record, and commit it
+   SIGNOFF FAIL krill_ofe (not signed off): 23 passed; failed: rtl, structure, antenna, drc, slack, clocks,
+                electrical, record; not applicable: frozen, rebuilt, levels
 
-Hold passes in every mode at every corner (the 58 passing slack items). Each failure is a row of ``signoff/pending``
-with its figure; that file was written from this run, so run 19 itself had no pending list.
+The run took 36 minutes, most of it in the DRC deck with the extra rules. Its main figures: power 97.0 mW in the
+workload's peak window (macros 40.9 mW, clock 14.4 mW, leakage 0.02 mW), static IR drop 0.528% (6.3 mV), setup slack
+-1.619 ns, hold slack +0.025 ns, wire length 5.27 m with 482,643 vias, utilization 56.75%, 71,853 timed endpoints.
+
+The kit's deck also marks M2.b (6,460 markers) and NW.b1 (1,292) along the five edges where two macros abut back to
+back: y 1029.8 (frame-2 rows), 370.0 (coefficient banks) and 1268.2, 846.7 and 425.2 (flow-bank pairs), inside the
+macros' outlines, where sign-off does not count them. The floorplan's back-to-back pairs need a gap.
+
+The verdict is SIGNOFF FAIL. Hold passes in every mode at every corner (the 58 passing slack items). Each failure is
+a row of ``signoff/pending`` with its figure; that file was written from this run, so run 19 itself had no pending list.
 
 3 Own checks
 ============
 
-``make own-checks`` ran on run 19's database and sign-off outputs, before sign-off had written its report.
+``make own-checks`` ran on run 19's database and sign-off outputs, before sign-off had written its report;
+``make check-ir`` ran again once it had.
 
 .. table:: Own checks, run 19
 
@@ -89,7 +109,7 @@ with its figure; that file was written from this run, so run 19 itself had no pe
    ======================  ======  ======================================================================
    check-insertion         pass    worst 2.859 ns (u_memories.u_flow_7.bist_even_launch, func, slow)
    check-em                fail    VSS Metal1 rail at 1.447 of the derated limit at (1293.5, 842.9)
-   check-ir                fail    not run: sign-off's report.json was not yet written
+   check-ir                pass    0.660% at 1.25 times the peak (0.528% at the peak), against 2.0%
    check-scan-shift        pass    8 chains shift 7,324 flops end to end
    check-four-state        fail    scan_out unknown in 434 of 440 samples on the final netlist
    check-outline           pass    outline within 1% of 3:2, placed and final

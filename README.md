@@ -18,10 +18,10 @@ that its pins face, Metal5 (green) over the macros and TopMetal1 supply straps (
 
 The design is **not signed off**. The flow runs from RTL to a routed GDS: global routing converges with no overflow
 (run 18) and detailed routing ends with no violation (run 19). The first complete `signoff run signoff/krill_ofe.toml`
-ran on the routed design of run 19 (commit 8e09aaf); its lines and verdict are in `runs/r06_first_signoff.rst`, and
-every failing check is a row of `signoff/pending` with its figure. LVS, routing, IR, power, gatesim, equiv, hold in
-every mode and corner, bench, coverage and mutants pass; setup, electrical limits, clocks, antennas, the RTL
-comparison and one structure item fail.
+ran on the routed design of run 19 (commit 8e09aaf) and ended **SIGNOFF FAIL** (23 passed; failed: rtl, structure,
+antenna, drc, slack, clocks, electrical, record). Its lines are in `runs/r06_first_signoff.rst`, and every failing
+check is a row of `signoff/pending` with its figure. LVS, routing, IR (0.528%), power (97.0 mW), gatesim, equiv,
+hold in every mode and corner, bench, coverage, mutants and faults pass.
 
 **RTL freeze** is declared at commit 309810a. The outline is fixed from it at 53.0% starting
 utilization: a 3:2 die of 2,542.5 x 1,695.0 um (4,309,538 um2), derived in the Specification, section 9. A later RTL
@@ -37,7 +37,7 @@ sign-off.
 | Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | passes in every mode at every corner (sign-off) | run 19 sign-off, commit 8e09aaf |
 | Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.859 ns (func, slow corner, extracted) | `make check-insertion` on run 19, commit 8e09aaf |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) | `signoff run --early` on the placed database, commit c61d94f |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | sign-off's ir check passes at the peak; the 1.25 x figure (`make check-ir`) is not yet read | run 19 sign-off, commit 8e09aaf |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.660% (0.528% at the peak, sign-off's ir check passes) | `make check-ir` and sign-off, run 19, commit 8e09aaf |
 | Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | fails: VSS Metal1 rail at 1.447 of the derated limit beside the centre feed; every other layer and via within | `make check-em` on run 19, commit 8e09aaf |
 | Cycles a tile pair, four lanes | <= 13,500 | 12,176 | `signoff run --only design,bench`, commit 5b54783 |
 | Bench, coverage, mutants | sign-off bars | bench 12/12; coverage passes (3/3); mutants 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b54783 |
@@ -61,8 +61,11 @@ Each sign-off miss of run 19 is a row of `signoff/pending`; the causes and next 
   not yet produced the judged database.
 - The RTL comparison of the SRAM wrappers' functional launch registers (638 registers), cause not yet found.
 - Unread inputs need `[[allow]]` entries with their reasons.
+- DRC: three NW.b1 markers at macro corners beside the spine; the back-to-back macro pairs need a gap, since the kit's
+  deck marks M2.b and NW.b1 along every shared edge.
+- `runs/signoff.csv` (the record check) is written by the first run made with `--record`.
 - Own checks: supply current in a Metal1 rail beside the centre feed (check-em); scan_out unknown on the final netlist
-  (check-four-state); check-ir to be run on sign-off's report; MBIST power by macro column (design review finding 5)
+  (check-four-state); MBIST power by macro column (design review finding 5)
   is not measured, as there is no MBIST power run.
 - The hand-off views (`make views`) were built from run 19's database and are not yet checked against it.
 - The power sources in `signoff/krill_ofe.toml` are the TopMetal1 feed pins of the frozen floorplan.
