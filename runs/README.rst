@@ -31,6 +31,7 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    17   fee6a82  clock tree, BIST clock branches     -0.386    -3.96     +0.046  -         -    -           -       ``r05_channel_crossings.rst``
    18   fee6a82  global route, repair, antennas      -0.545    -4.98     -0.174  0         -    1,030,138   63,001  ``r05_channel_crossings.rst``
    19   8e09aaf  detailed route, sign-off            -1.619 S  -92.92 S  pass S  -         0    1,030,138   63,001  ``r06_first_signoff.rst``
+   20   -        detailed route, antenna rounds      -         -         -       -         0    -           -       ``r06_first_signoff.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion

@@ -128,6 +128,8 @@ layer and via is within its derated limit; the Metal1 rails beside the feed pins
 - The reset tree is a chain of ``sg13g2_buf_1`` fanout buffers (up to 342 fF on one); the recovery paths meet, with
   23 ps to spare at the worst.
 - Electrical: the same post-route repair; tck needs its own tree, and the clock-tree root of channel W3 drives 32.
-- Antennas: the route stage now repairs antennas on the routed wires and routes again (``flow/scripts/route.tcl``),
-  after run 19.
+- Antennas: the route stage now repairs antennas on the routed wires and routes again (``flow/scripts/route.tcl``,
+  at most two rounds, fill taken out and put back around the diodes). Run 20 ran that route stage alone on run 18's
+  database at 10 threads: detailed routing ended with 0 violations after each round, and the antenna count went from
+  49 nets to 9 and then 1. Run 20's database has not been through the final stage or sign-off.
 - Port skew: the u_flow_out registers on the spine quarter taps arrive 0.9 ns before the mean.

@@ -57,8 +57,8 @@ Each sign-off miss of run 19 is a row of `signoff/pending`; the causes and next 
   written yet.
 - Electrical limits after routing (slew, capacitance, fanout), a tree for tck, and the port skew of the u_flow_out
   registers on the spine quarter taps.
-- Antennas: 49 nets in run 19. The route stage now repairs antennas on the routed wires and routes again; that stage has
-  not yet produced the judged database.
+- Antennas: 49 nets in run 19. The route stage now repairs antennas on the routed wires and routes again; in run 20
+  (route stage only) two rounds left 1 net. That stage has not yet produced a judged database.
 - The RTL comparison of the SRAM wrappers' functional launch registers (638 registers), cause not yet found.
 - Unread inputs need `[[allow]]` entries with their reasons.
 - DRC: three NW.b1 markers at macro corners beside the spine; the back-to-back macro pairs need a gap, since the kit's
