@@ -68,6 +68,8 @@ Each sign-off miss of run 19 is a row of `signoff/pending`; the causes and next 
   (check-four-state); MBIST power by macro column (design review finding 5)
   is not measured, as there is no MBIST power run.
 - The hand-off views (`make views`) were built from run 19's database and are not yet checked against it.
+- `make signoff` has not yet run end to end from one clean checkout: run 19's stages ran through the same Makefile
+  targets in one build folder, its synthesis, floorplan and placement taken from the identical scratch run 16.
 - The power sources in `signoff/krill_ofe.toml` are the TopMetal1 feed pins of the frozen floorplan.
 
 ## Layout of the repository
