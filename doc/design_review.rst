@@ -124,3 +124,14 @@ The table gives each finding with its failing case, severity, fix and coverage.
        pair's first warp pass starts.
      - testbench run ``registers``: ALPHA2 written during a pair, both pairs' flow against vectors of their own alpha
        squared
+   * - L4
+     - With two lanes a sweep reads three flow banks, writes one and reads one coefficient bank a cycle. A group of
+       four flow banks under March C- does four operations a cycle in the east column, half of them writes, and
+       frame 1 with coefficient bank 0 put two 512x64 macros of one group in the west column.
+     - moderate
+     - Four groups, each with at most three flow banks and at most one 512x64 macro: frame 1 with flow banks 0 to 2,
+       coefficient bank 0 with flow banks 3 to 5, coefficient bank 1 with flow banks 6 and 7, and the four frame-2
+       banks, which a warp pass reads together. Group code 3 selects the fourth group and is no longer refused. Each
+       group has its own BIST clock gate, and group 3 sweeps 256 words.
+     - MBIST power by macro column on the final netlist against the functional peak (open, not yet run); testbench
+       run ``mbist`` with the four groups (open until the testbench checks them)

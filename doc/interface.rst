@@ -255,25 +255,25 @@ The fail bit of each macro is given below.
    ========  ====================================
    0         frame 1
    1 to 4    frame-2 banks 0 to 3
-   5 to 8    flow copy 0, banks 0 to 3
-   9 to 12   flow copy 1, banks 0 to 3
+   5 to 8    flow banks 0 to 3 (copy 0)
+   9 to 12   flow banks 4 to 7 (copy 1)
    13, 14    coefficient banks 0 and 1
    ========  ====================================
 
 7.2 Running a test
 ------------------
 
-A test is requested by updating run from 0 to 1 with the group in bits 2:1. The groups are those of the
-Specification, section 8, and group 3 is refused. Run must stay 0 for at least 4 ``tck`` periods before it is set to
-1, and must stay 1 while the tester polls for done. A request is accepted only while no beat of a tile pair has been
-accepted and no pair is in process. Otherwise, and for group 3, it is refused: no memory is touched, ``ERRORS.
-MBIST_REFUSED`` is set and done is reported at once with refused set and the fail bits clear. A changed group while
-run stays 1 starts nothing.
+A test is requested by updating run from 0 to 1 with the group in bits 2:1. The four groups (0 to 3) are those of
+the Specification, section 8. Run must stay 0 for at least 4 ``tck`` periods before it is set to 1, and must stay 1
+while the tester polls for done. A request is accepted only while no beat of a tile pair has been accepted and no
+pair is in process. Otherwise it is refused: no memory is touched, ``ERRORS.MBIST_REFUSED`` is set and done is
+reported at once with refused set and the fail bits clear. A changed group while run stays 1 starts nothing.
 
 An accepted test runs March C- with a solid and a checkerboard background on every macro of the group at one
-operation a cycle, 10 x 512 x 2 = 10,240 cycles for a group with a 512-word macro. While it runs ``s_tile_tready`` is
-low and ``STATUS.MBIST`` is 1. A failing macro sets its fail bit. With ``test_mode`` high the memory enables are forced
-off, so a test then reports every macro of its group as failing.
+operation a cycle. Groups 0 to 2 each hold a 512-word macro and take 10 x 512 x 2 = 10,240 cycles, and group 3 holds
+only 256-word macros and takes 10 x 256 x 2 = 5,120 cycles. While it runs ``s_tile_tready`` is low and
+``STATUS.MBIST`` is 1. A failing macro sets its fail bit. With ``test_mode`` high the memory enables are forced off,
+so a test then reports every macro of its group as failing.
 
 7.3 Result
 ----------

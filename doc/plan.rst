@@ -137,15 +137,17 @@ sit behind wrappers.
    Test data register      ``ofe_tdr``                     TCK-domain control and result                         -
    ======================  ==============================  ====================================================  ===================
 
-The number of lanes ``LANES`` is set in ``ofe_pkg`` and never overridden at instantiation. It is 4, and the sweep's
-strip height equals it.
+The number of lanes ``LANES`` is set in ``ofe_pkg`` and never overridden at instantiation, and the sweep's strip
+height equals it. The plan allowed four lanes or two, and the first synthesis decided two (the first synthesis
+record in ``runs/`` gives the counts), so ``LANES`` is 2.
 
-A sweep walks vertical strips of four rows, one column a cycle, left to right, strips top to bottom. For the strip of
-rows 4s to 4s+3, each cycle reads column x of rows 4s-1 to 4s+4 from the four banks of the source copy, reads the
-four pixels' coefficients from both coefficient banks and writes four new pixels to two banks of the other copy.
-That is 256 + 128 + 128 = 512 bits a cycle. The lanes keep three columns of the window in registers, and strips
-follow one another without a gap. Because a sweep writes the copy that the next sweep reads, a sweep starts only
-when the previous one has drained.
+A sweep walks horizontal strips of two rows, one column a cycle, left to right, strips top to bottom. For the strip
+of rows 2s and 2s+1, each cycle reads column x of rows 2s-1 to 2s+2 from three banks of the source copy (row pairs
+s-1, s and s+1), reads the two pixels' coefficients from one coefficient bank and writes two new pixels to one bank
+of the other copy. That is 192 + 64 + 64 = 320 bits a cycle. With four lanes the same walk reads four flow banks
+and both coefficient banks and writes two flow banks, 512 bits a cycle. The lanes keep three columns of the window
+in registers, and strips follow one another without a gap. Because a sweep writes the copy that the next sweep
+reads, a sweep starts only when the previous one has drained.
 
 The relaxation pipeline from bank read to result write is at most nine cycles: address launch, macro access,
 capture at the macro, transport to the lanes, four arithmetic stages, and transport to the write launch registers.
@@ -189,10 +191,10 @@ off while ``test_mode`` is high.
 6 Cycle budget
 ==============
 
-The budget for one tile pair with four lanes is given below. The fill and drain allowances are ceilings for the
-design, not estimates.
+The design is built with two lanes (``LANES = 2``), so a sweep takes a level's pixels divided by two. The budget
+for one tile pair is given below. The fill and drain allowances are ceilings for the design, not estimates.
 
-.. table:: Cycle budget for one tile pair
+.. table:: Cycle budget for one tile pair with two lanes
 
    ================================================================================  ======
    Phase                                                                             Cycles
@@ -200,14 +202,15 @@ design, not estimates.
    Load, 512 beats, with the last write at most 4 later                              516
    Pyramid, 80 frame-1 words with 4 reads and 1 write each, frame 2 in parallel, +8  408
    Warp passes, 2 x (128 + 512 + 2,048), with at most 16 fill and drain each         5,472
-   Sweeps, 8 x (32 + 128 + 512), with at most 12 fill and drain each                 5,664
+   Sweeps, 8 x (64 + 256 + 1,024), with at most 12 fill and drain each               11,040
    Output, 1,024 beats, with at most 8 fill                                          1,032
-   Total                                                                             13,092
+   Total                                                                             18,468
    ================================================================================  ======
 
-The specification's limit is 13,500 cycles a tile pair with four lanes (19,000 with two). The figure
-``tile_cycles`` is the largest interval between the last flow beats of successive tile pairs in the sustained
-workload (at least four tile pairs back to back, source always valid, sink always ready).
+The specification's limit is 19,000 cycles a tile pair with two lanes (13,500 with four, where the sweeps would
+take 5,664 cycles), so the budget leaves 2.8% of margin. The figure ``tile_cycles`` is the largest interval between
+the last flow beats of successive tile pairs in the sustained workload (at least four tile pairs back to back,
+source always valid, sink always ready), and it is measured against 19,000.
 
 The next pair's load and pyramid overlap the current pair's last four sweeps and its output, because those touch
 only the flow and coefficient banks. Two interlocks make this safe. The load of the next pair starts only after the
@@ -215,7 +218,7 @@ current pair's last warp pass has finished reading the frame banks. The next pai
 current pair's output has read its last flow word, because it writes the result copy and both coefficient banks.
 The pair's parameters are sampled into a pending copy when its first beat is accepted and become active when its
 first warp pass starts, so the current pair's last pixels never use the next pair's alpha squared. With the overlap
-the sustained interval is the warp passes, the sweeps and the output, about 12,168 cycles.
+the sustained interval is the warp passes, the sweeps and the output, about 17,544 cycles.
 
 7 Clocks, resets and modes
 ==========================
@@ -266,24 +269,31 @@ holds ``reset_n`` low from time zero with no falling edge, and a closed gate wou
 BIST clocks therefore run during a core reset, while ``A_BIST_EN`` is held low.
 
 Memory BIST runs March C- at 115 MHz through each macro's BIST port with solid and checkerboard backgrounds, one
-operation a cycle on every macro of the selected group. The macros are tested in three groups so that no macro
-column draws more than at the functional peak.
+operation a cycle on every macro of the selected group. The groups are sized against the two-lane functional load of
+each macro column. A sweep reads three flow banks, writes one and enables one coefficient bank a cycle, and a warp
+pass reads all four frame-2 banks a cycle. Half of the March C- operations are writes, and a write costs more than a
+read, so a group holds at most three flow banks and at most one 512x64 macro. The four frame-2 banks form a group of
+their own. The groups are given below, with the fail bits of each as a mask (bit i is fail bit i of the TDR).
 
 .. table:: MBIST groups
 
-   =====  =============================================================
-   Group  Macros
-   =====  =============================================================
-   0      flow copy 0 (banks 0 to 3), frame 1, coefficient bank 0
-   1      flow copy 1 (banks 4 to 7), coefficient bank 1, frame-2 banks 0, 1
-   2      frame-2 banks 2, 3
-   =====  =============================================================
+   =====  ======================================  ==============  =====================
+   Group  Macros                                  Words swept     Fail bits
+   =====  ======================================  ==============  =====================
+   0      frame 1, flow banks 0 to 2              512             ``0x00E1``
+   1      coefficient bank 0, flow banks 3 to 5   512             ``0x2700``
+   2      coefficient bank 1, flow banks 6 and 7  512             ``0x5800``
+   3      frame-2 banks 0 to 3                    256             ``0x001E``
+   =====  ======================================  ==============  =====================
+
+A group with a 512-word macro sweeps 512 addresses, and its 256-word macros skip the upper half. Each group has its
+own BIST clock gate, which clocks the BIST registers and the ``A_BIST_CLK`` pins of that group's wrappers only.
 
 A run starts only on a rising edge of the synchronized run bit, and only while the sequencer is idle with no beat
-of a tile pair accepted. A request at any other time, or for group 3, is refused and reported. The run synchronizer
-and its edge-history flop reset to 1, so a run bit left high across ``rst_n`` starts nothing. While MBIST owns the
-macros, ``s_tile_tready`` is low. The wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after
-every change of ``A_BIST_EN``, as the datasheet requires.
+of a tile pair accepted. A request at any other time is refused and reported, and every group code from 0 to 3
+selects a group. The run synchronizer and its edge-history flop reset to 1, so a run bit left high across ``rst_n``
+starts nothing. While MBIST owns the macros, ``s_tile_tready`` is low. The wrappers hold ``A_MEN`` and
+``A_BIST_MEN`` low in the cycle before and after every change of ``A_BIST_EN``, as the datasheet requires.
 
 The core clears its done flag whenever the synchronized run bit is low, so each run must be requested by a 0 and
 then a 1. The TCK domain copies the fail bits, the tested group and the refusal flag on the rising edge of the
@@ -374,7 +384,9 @@ The part runs at 125 C junction for fifteen years, so the supply straps and vias
 LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. Static drop
 scales with load current, so the sign-off limit on the drop at the peak itself is 2% / 1.25 = 1.6%. The peak load is
 the sustained workload's finest-level sweeps, measured in the window of the last four sweeps after the finest
-level's second warp pass. The MBIST groups are chosen so that no macro column draws more in MBIST than at that peak.
+level's second warp pass. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
+section 8 are sized by macro operations a cycle against the sweeps and the warp passes, and the rule is judged on the
+MBIST power of the final netlist by column.
 
 11 Clock tree
 =============
@@ -464,5 +476,5 @@ The targets are listed below with the check that measures each.
    Port budgets as section 12.3                                     ``signoff`` timing
    Static IR drop at most 2% a rail at 1.25 times peak              ``signoff`` ir (1.6% at the peak)
    Straps and vias at most 60% of LEF DC limit at 1.25 times peak   own script
-   At most 13,500 cycles a tile pair with four lanes                testbench ``tile_cycles``
+   At most 19,000 cycles a tile pair with two lanes                 testbench ``tile_cycles``
    ===============================================================  ======================================

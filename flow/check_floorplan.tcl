@@ -29,6 +29,7 @@ proc near {a b} {
 
 set block [ord::get_db_block]
 lassign [core_box] core_llx core_lly core_urx core_ury
+lassign [region_bounds] west_column_width spine_left spine_right east_column_left
 set die [$block getDieArea]
 set die_width [to_um [$die dx]]
 set die_height [to_um [$die dy]]
@@ -98,6 +99,31 @@ foreach inst [$block getInsts] {
   verdict $on_grid grid "$name at ([$box xMin], [$box yMin]) dbu"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] fixed "$name [$inst getPlacementStatus]"
 }
+
+# Macros one above the other keep the n-well gap between them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set closest ""
+foreach a $macros {
+  lassign [macro_box $a] a_llx a_lly a_urx a_ury
+  foreach b $macros {
+    lassign [macro_box $b] b_llx b_lly b_urx b_ury
+    if {$b_lly < $a_ury || $b_llx >= $a_urx || $b_urx <= $a_llx} {
+      continue
+    }
+    set gap [expr {$b_lly - $a_ury}]
+    if {$closest eq "" || $gap < [lindex $closest 0]} {
+      set closest [list $gap [$a getName] [$b getName]]
+    }
+  }
+}
+lassign $closest gap lower upper
+verdict [expr {$gap >= $macro_pair_gap - 0.001}] macro_gap \
+  [format "%.2f um between %s and %s (at least %.2f)" $gap $lower $upper $macro_pair_gap]
 verdict [expr {$macro_count == 15}] macros "$macro_count macros"
 
 # Flush with the core edge: every macro of a column on its outer edge, and
@@ -153,7 +179,8 @@ foreach inst [dict keys $expected] {
         set pin_halo 1
       }
     }
-    if {[near $y1 $lly] && [near $y2 $ury] && ([near $x1 $urx] || [near $x2 $llx])} {
+    if {$y1 <= $lly - $corner_halo + 0.001 && $y2 >= $ury + $corner_halo - 0.001 &&
+        ([near $x1 $urx] || [near $x2 $llx])} {
       set spine_halo_found 1
     }
   }

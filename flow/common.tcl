@@ -210,6 +210,23 @@ proc core_box {} {
 
 # Channels between the placed macros, in um: W1 to W3 in the west column,
 # E0 to E3 between the two copies of each flow bank in the east column.
+# Region bounds in um from the core origin, from the core box and the macro
+# widths: the west column holds two frame-2 banks side by side, and the east
+# column holds a flow bank flush with the core's east edge.
+proc region_bounds {} {
+  global frame2_master flow_master frame2_bank_gap spine_halo region_gap
+  global west_column_width spine_left spine_right east_column_left
+  lassign [core_box] core_llx - core_urx -
+  set db [ord::get_db]
+  set narrow_width [to_um [[$db findMaster $frame2_master] getWidth]]
+  set flow_width   [to_um [[$db findMaster $flow_master] getWidth]]
+  set west_column_width [expr {2 * $narrow_width + $frame2_bank_gap + $spine_halo}]
+  set spine_left        [expr {$west_column_width + $region_gap}]
+  set east_column_left  [expr {$core_urx - $core_llx - $flow_width - $spine_halo}]
+  set spine_right       [expr {$east_column_left - $region_gap}]
+  return [list $west_column_width $spine_left $spine_right $east_column_left]
+}
+
 proc channel_boxes {} {
   set banks [find_banks]
   lassign [core_box] core_llx core_lly core_urx core_ury
@@ -278,8 +295,9 @@ proc iterm_point {iterm} {
 # Mouth of each channel in um: the x just inside the spine, and the span of
 # y clear of the macros' pin-edge keep-outs.
 proc channel_mouths {channels} {
-  global spine_left spine_right mouth_buffer_inset pin_edge_halo
+  global mouth_buffer_inset pin_edge_halo
   lassign [core_box] core_llx - - -
+  lassign [region_bounds] - spine_left spine_right -
   set mouths [dict create]
   dict for {channel box} $channels {
     lassign $box - lly - ury

@@ -24,8 +24,8 @@ module ofe_mbist (
   output logic [14:0] fail,
 
   // wrapper commands
-  output logic [2:0]  group_clock_enable,
-  output logic [2:0]  bist_select,
+  output logic [3:0]  group_clock_enable,
+  output logic [3:0]  bist_select,
   output logic        bist_valid,
   output logic        bist_write,
   output logic [8:0]  bist_addr,
@@ -36,9 +36,10 @@ module ofe_mbist (
 );
 
   // macros of each group, bit i is macro i
-  localparam logic [14:0] GROUP0_MACROS = 15'h21E1;
-  localparam logic [14:0] GROUP1_MACROS = 15'h5E06;
-  localparam logic [14:0] GROUP2_MACROS = 15'h0018;
+  localparam logic [14:0] GROUP0_MACROS = 15'h00E1;
+  localparam logic [14:0] GROUP1_MACROS = 15'h2700;
+  localparam logic [14:0] GROUP2_MACROS = 15'h5800;
+  localparam logic [14:0] GROUP3_MACROS = 15'h001E;
 
   localparam logic [2:0] STATE_IDLE  = 3'd0;
   localparam logic [2:0] STATE_CHECK = 3'd1;
@@ -64,7 +65,7 @@ module ofe_mbist (
   logic [2:0] state;
 
   assign run_rise = run & ~run_history;
-  assign start    = run_rise && state == STATE_IDLE && datapath_idle && group != 2'd3;
+  assign start    = run_rise && state == STATE_IDLE && datapath_idle;
   assign refuse   = run_rise && state == STATE_IDLE && !start;
 
   // A beat accepted in the same cycle as the start would be lost, so the idle
@@ -96,7 +97,8 @@ module ofe_mbist (
   logic       op_write;
   logic       op_invert;
 
-  assign last_address = (tested_group == 2'd2) ? 9'd255 : 9'd511;
+  // group 3 holds only 256-word macros
+  assign last_address = (tested_group == 2'd3) ? 9'd255 : 9'd511;
   assign two_ops      = element != 3'd0 && element != 3'd5;
   assign descending   = element == 3'd3 || element == 3'd4;
   assign sweep_end    = descending ? (address == 9'd0) : (address == last_address);
@@ -225,23 +227,14 @@ module ofe_mbist (
   // Every command is a register, one cycle behind the sequencer state. The
   // select outlasts the last operation by one cycle for that reason.
   logic       selecting;
-  logic [2:0] group_decoded;
+  logic [3:0] group_decoded;
 
-  assign selecting = state == STATE_ENTER || state == STATE_MARCH;
-
-  always_comb begin
-    group_decoded = 3'b000;
-    case (tested_group)
-      2'd0:    group_decoded = 3'b001;
-      2'd1:    group_decoded = 3'b010;
-      2'd2:    group_decoded = 3'b100;
-      default: group_decoded = 3'b000;
-    endcase
-  end
+  assign selecting     = state == STATE_ENTER || state == STATE_MARCH;
+  assign group_decoded = 4'b0001 << tested_group;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      bist_select  <= 3'b000;
+      bist_select  <= 4'b0000;
       bist_valid   <= 1'b0;
       bist_write   <= 1'b0;
       bist_addr    <= 9'd0;
@@ -249,7 +242,7 @@ module ofe_mbist (
       bist_checker <= 1'b0;
       bist_clear   <= 1'b0;
     end else begin
-      bist_select  <= selecting ? group_decoded : 3'b000;
+      bist_select  <= selecting ? group_decoded : 4'b0000;
       bist_valid   <= state == STATE_MARCH;
       bist_write   <= op_write;
       bist_addr    <= address;
@@ -262,11 +255,11 @@ module ofe_mbist (
   // BIST clock of the tested group, open from the start to the end
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      group_clock_enable <= 3'b000;
+      group_clock_enable <= 4'b0000;
     end else if (start) begin
-      group_clock_enable <= (group == 2'd0) ? 3'b001 : (group == 2'd1) ? 3'b010 : 3'b100;
+      group_clock_enable <= 4'b0001 << group;
     end else if (abort || finish) begin
-      group_clock_enable <= 3'b000;
+      group_clock_enable <= 4'b0000;
     end
   end
 
@@ -282,7 +275,7 @@ module ofe_mbist (
       2'd0:    group_macros = GROUP0_MACROS;
       2'd1:    group_macros = GROUP1_MACROS;
       2'd2:    group_macros = GROUP2_MACROS;
-      default: group_macros = 15'h0;
+      default: group_macros = GROUP3_MACROS;
     endcase
   end
 

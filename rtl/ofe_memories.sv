@@ -58,9 +58,9 @@ module ofe_memories (
   logic        run_sync;
   logic        mbist_clock_enable;
   logic        mbist_clk;
-  logic [2:0]  group_clock_enable;
-  logic [2:0]  bist_clk;
-  logic [2:0]  bist_select;
+  logic [3:0]  group_clock_enable;
+  logic [3:0]  bist_clk;
+  logic [3:0]  bist_select;
   logic        bist_valid;
   logic        bist_write;
   logic [8:0]  bist_addr;
@@ -81,10 +81,10 @@ module ofe_memories (
 
   // Every gate is open while the core reset is asserted, as in the top.
   logic       mbist_gate_enable;
-  logic [2:0] group_gate_enable;
+  logic [3:0] group_gate_enable;
 
   assign mbist_gate_enable = mbist_clock_enable | ~reset_n;
-  assign group_gate_enable = group_clock_enable | {3{~reset_n}};
+  assign group_gate_enable = group_clock_enable | {4{~reset_n}};
 
   ofe_clock_gate u_mbist_clock_gate (
     .clk         (clk),
@@ -121,7 +121,7 @@ module ofe_memories (
   // BIST clocks
   // ==========================================================================
 
-  // group 0: flow copy 0, frame 1, coefficient bank 0
+  // group 0: frame 1, flow banks 0 to 2
   ofe_clock_gate u_bist_clock_gate_0 (
     .clk         (clk),
     .enable      (group_gate_enable[0]),
@@ -129,7 +129,7 @@ module ofe_memories (
     .gated_clk   (bist_clk[0])
   );
 
-  // group 1: flow copy 1, coefficient bank 1, frame 2 banks 0 and 1
+  // group 1: coefficient bank 0, flow banks 3 to 5
   ofe_clock_gate u_bist_clock_gate_1 (
     .clk         (clk),
     .enable      (group_gate_enable[1]),
@@ -137,12 +137,20 @@ module ofe_memories (
     .gated_clk   (bist_clk[1])
   );
 
-  // group 2: frame 2 banks 2 and 3
+  // group 2: coefficient bank 1, flow banks 6 and 7
   ofe_clock_gate u_bist_clock_gate_2 (
     .clk         (clk),
     .enable      (group_gate_enable[2]),
     .test_enable (scan_en),
     .gated_clk   (bist_clk[2])
+  );
+
+  // group 3: frame 2 banks 0 to 3
+  ofe_clock_gate u_bist_clock_gate_3 (
+    .clk         (clk),
+    .enable      (group_gate_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk[3])
   );
 
   // ==========================================================================
@@ -181,8 +189,8 @@ module ofe_memories (
     .addr         (f2_addr[7:0]),
     .wdata        (f2_wdata[31:0]),
     .rdata        (f2_rdata[31:0]),
-    .bist_clk     (bist_clk[1]),
-    .bist_select  (bist_select[1]),
+    .bist_clk     (bist_clk[3]),
+    .bist_select  (bist_select[3]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -201,8 +209,8 @@ module ofe_memories (
     .addr         (f2_addr[15:8]),
     .wdata        (f2_wdata[63:32]),
     .rdata        (f2_rdata[63:32]),
-    .bist_clk     (bist_clk[1]),
-    .bist_select  (bist_select[1]),
+    .bist_clk     (bist_clk[3]),
+    .bist_select  (bist_select[3]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -221,8 +229,8 @@ module ofe_memories (
     .addr         (f2_addr[23:16]),
     .wdata        (f2_wdata[95:64]),
     .rdata        (f2_rdata[95:64]),
-    .bist_clk     (bist_clk[2]),
-    .bist_select  (bist_select[2]),
+    .bist_clk     (bist_clk[3]),
+    .bist_select  (bist_select[3]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -241,8 +249,8 @@ module ofe_memories (
     .addr         (f2_addr[31:24]),
     .wdata        (f2_wdata[127:96]),
     .rdata        (f2_rdata[127:96]),
-    .bist_clk     (bist_clk[2]),
-    .bist_select  (bist_select[2]),
+    .bist_clk     (bist_clk[3]),
+    .bist_select  (bist_select[3]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -326,8 +334,8 @@ module ofe_memories (
     .wdata        (fl_wdata[255:192]),
     .mask         (fl_mask[7:6]),
     .rdata        (fl_rdata[255:192]),
-    .bist_clk     (bist_clk[0]),
-    .bist_select  (bist_select[0]),
+    .bist_clk     (bist_clk[1]),
+    .bist_select  (bist_select[1]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -389,8 +397,8 @@ module ofe_memories (
     .wdata        (fl_wdata[447:384]),
     .mask         (fl_mask[13:12]),
     .rdata        (fl_rdata[447:384]),
-    .bist_clk     (bist_clk[1]),
-    .bist_select  (bist_select[1]),
+    .bist_clk     (bist_clk[2]),
+    .bist_select  (bist_select[2]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -410,8 +418,8 @@ module ofe_memories (
     .wdata        (fl_wdata[511:448]),
     .mask         (fl_mask[15:14]),
     .rdata        (fl_rdata[511:448]),
-    .bist_clk     (bist_clk[1]),
-    .bist_select  (bist_select[1]),
+    .bist_clk     (bist_clk[2]),
+    .bist_select  (bist_select[2]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -432,8 +440,8 @@ module ofe_memories (
     .wdata        (cf_wdata[63:0]),
     .mask         (cf_mask[1:0]),
     .rdata        (cf_rdata[63:0]),
-    .bist_clk     (bist_clk[0]),
-    .bist_select  (bist_select[0]),
+    .bist_clk     (bist_clk[1]),
+    .bist_select  (bist_select[1]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),
@@ -453,8 +461,8 @@ module ofe_memories (
     .wdata        (cf_wdata[127:64]),
     .mask         (cf_mask[3:2]),
     .rdata        (cf_rdata[127:64]),
-    .bist_clk     (bist_clk[1]),
-    .bist_select  (bist_select[1]),
+    .bist_clk     (bist_clk[2]),
+    .bist_select  (bist_select[2]),
     .bist_valid   (bist_valid),
     .bist_write   (bist_write),
     .bist_addr    (bist_addr),

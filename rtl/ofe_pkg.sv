@@ -6,7 +6,7 @@
 package ofe_pkg;
 
   // relaxation lanes, also the sweep strip height
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // level 0 tile
   localparam int TILE_WIDTH  = 64;

@@ -73,7 +73,13 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
-# throughput, four lanes
+# throughput, two lanes
 [[goal]]
 figure = "bench_tile_cycles"
-max    = 13500
+max    = 19000
+
+# outline: 3:2 at 53% starting utilization with two lanes, about 4.04 mm2
+[[goal]]
+figure = "die_area_um2"
+min    = 4000000
+max    = 4080000

@@ -20,6 +20,9 @@ set core_ury [format %.3f $core_ury]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width_um $die_height_um] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
+lassign [region_bounds] west_column_width spine_left spine_right east_column_left
+puts [format "regions: west column to %.2f, spine %.2f to %.2f, east column from %.2f um" \
+  $west_column_width $spine_left $spine_right $east_column_left]
 
 # ----------------------------------------------------------------------------
 # Tracks
@@ -48,8 +51,9 @@ lassign [master_size [dict get $banks flow 0]]   flow_width flow_height
 # ----------------------------------------------------------------------------
 # From north: frame 1, W1, frame-2 row 0, frame-2 row 1, W2, coefficient
 # banks 0 and 1, W3. R0 has the pins on the south edge, MX on the north.
+# The frame-2 rows and the coefficient banks meet back to back.
 set core_height [expr {$core_ury - $core_lly}]
-set west_free [expr {$core_height - 3 * $tall_height - 2 * $short_height}]
+set west_free [expr {$core_height - 3 * $tall_height - 2 * $short_height - 2 * $macro_pair_gap}]
 set west_channel [dict create]
 foreach {channel share} $west_channel_share {
   dict set west_channel $channel [expr {$share * $west_free}]
@@ -69,7 +73,7 @@ set frame1_y [expr {$core_ury - $tall_height}]
 place_bank [dict get $banks frame1] $core_llx $frame1_y R0
 
 set row0_y [expr {$frame1_y - [dict get $west_channel W1] - $short_height}]
-set row1_y [expr {$row0_y - $short_height}]
+set row1_y [expr {$row0_y - $macro_pair_gap - $short_height}]
 set east_bank_x [expr {$core_llx + $narrow_width + $frame2_bank_gap}]
 place_bank [dict get $banks frame2 0] $core_llx    $row0_y MX
 place_bank [dict get $banks frame2 1] $east_bank_x $row0_y MX
@@ -77,7 +81,7 @@ place_bank [dict get $banks frame2 2] $core_llx    $row1_y R0
 place_bank [dict get $banks frame2 3] $east_bank_x $row1_y R0
 
 set coef0_y [expr {$row1_y - [dict get $west_channel W2] - $tall_height}]
-set coef1_y [expr {$coef0_y - $tall_height}]
+set coef1_y [expr {$coef0_y - $macro_pair_gap - $tall_height}]
 place_bank [dict get $banks coef 0] $core_llx $coef0_y MX
 place_bank [dict get $banks coef 1] $core_llx $coef1_y R0
 
@@ -87,8 +91,8 @@ place_bank [dict get $banks coef 1] $core_llx $coef1_y R0
 # Four pairs from north, copy 0 of bank b (pins south) over copy 1 of bank b
 # (pins north) around channel Eb; the pairs meet back to back.
 set east_x [expr {$core_urx - $flow_width}]
-set east_channel [expr {($core_height - 8 * $flow_height) / 4.0}]
-set pair_height [expr {2 * $flow_height + $east_channel}]
+set east_channel [expr {($core_height - 8 * $flow_height - 3 * $macro_pair_gap) / 4.0}]
+set pair_height [expr {2 * $flow_height + $east_channel + $macro_pair_gap}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set upper_y [expr {$core_ury - $bank * $pair_height - $flow_height}]
   set lower_y [expr {$upper_y - $east_channel - $flow_height}]
@@ -105,7 +109,9 @@ cut_rows -row_min_width $row_min_width
 # Keep-outs
 # ----------------------------------------------------------------------------
 # Hard halos only on the pin edge and on the side toward the spine. The gap
-# between the two frame-2 banks of a row is kept out whole.
+# between the two frame-2 banks of a row is kept out whole. The side halos
+# reach past the macro corners, since a row's n-well beside a corner broke
+# the well space rule (NW.b1).
 set block [ord::get_db_block]
 proc keep_out {inst x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
@@ -128,7 +134,7 @@ foreach inst $west_macros {
   if {$inst in [list [dict get $banks frame2 0] [dict get $banks frame2 2]]} {
     set halo_right [expr {$urx + $frame2_bank_gap}]
   }
-  keep_out $inst $urx $lly $halo_right $ury
+  keep_out $inst $urx [expr {$lly - $corner_halo}] $halo_right [expr {$ury + $corner_halo}]
 }
 
 foreach inst [dict values [dict get $banks flow]] {
@@ -138,7 +144,7 @@ foreach inst [dict values [dict get $banks flow]] {
   } else {
     keep_out $inst $llx [expr {$lly - $pin_edge_halo}] $urx $lly
   }
-  keep_out $inst [expr {$llx - $spine_halo}] $lly $llx $ury
+  keep_out $inst [expr {$llx - $spine_halo}] [expr {$lly - $corner_halo}] $llx [expr {$ury + $corner_halo}]
 }
 
 # Soft blockages over the whole channels keep the global placer's logic in

@@ -32,6 +32,28 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_width -spacing $meta
   -pitch $metal5_period -offset $metal5_offset -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_width \
   -pitch $topmetal1_pitch -offset $topmetal1_offset -starts_with POWER
+
+# Supply band: the feed pins sit on one TopMetal1 strap in seven, and the
+# current that spreads from it to the next straps ran through the Metal1
+# rails beside the pin (1.447 of the derated limit in run 19). Metal5 pairs
+# in the free slots of the strap period carry that spread near the feeds.
+set slot_pitch [expr {2 * $row_height}]
+set slots_per_period [expr {round($metal5_period / $slot_pitch)}]
+set band_low  [expr {($core_ury - $core_lly) / 2.0 - $supply_band_height / 2.0}]
+set band_high [expr {($core_ury - $core_lly) / 2.0 + $supply_band_height / 2.0}]
+set band_pairs 0
+for {set slot 0} {$metal5_offset + ($slot + 1) * $slot_pitch < $core_ury - $core_lly} {incr slot 2} {
+  set low  [expr {$metal5_offset + $slot * $slot_pitch}]
+  set high [expr {$low + $slot_pitch}]
+  if {$slot % $slots_per_period == 0 || $low < $band_low || $high > $band_high} {
+    continue
+  }
+  add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
+    -pitch $metal5_period -offset $low -number_of_straps 1 -starts_with POWER
+  incr band_pairs
+}
+puts "supply band: $band_pairs Metal5 pairs from [format %.2f $band_low] to [format %.2f $band_high] um"
+
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 

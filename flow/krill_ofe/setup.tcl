@@ -36,17 +36,16 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline 3:2, core inset on the site and track grid
-set die_width_um         2542.5
-set die_height_um        1695.0
+set die_width_um         2458.08
+set die_height_um        1640.52
 set core_margin_x_um     4.32
 set core_margin_y_um     3.78
 set site_name            CoreSite
 
-# Regions, in um from the core origin
-set west_column_width    860.0
-set spine_left           880.0
-set spine_right          1725.0
-set east_column_left     1735.0
+# Regions follow from the core box, the macro widths and these gaps: the
+# west column ends a spine halo past the frame-2 row, and the east column
+# starts a spine halo before the flow banks, flush with the east edge.
+set region_gap           10.0
 
 # Share of the west column's free height taken by each channel, north first
 set west_channel_share   {W1 0.40 W2 0.40 W3 0.20}
@@ -55,8 +54,13 @@ set frame2_bank_gap      10.0
 # Keep-outs
 set pin_edge_halo        8.0
 set spine_halo           12.0
-set mouth_depth          30.0
 set row_min_width        20.0
+
+# Macros that meet back to back keep a gap for the kit's n-well space
+# (NW.b1, 1.8 um between wells of different nets), and the spine halo
+# reaches past each macro corner by as much.
+set macro_pair_gap       2.5
+set corner_halo          2.5
 
 # Buffers between a channel and the spine, just inside the spine
 set mouth_buffer_cell    sg13g2_buf_4
@@ -94,6 +98,9 @@ set sram_metal5_width    2.0
 set sram_metal5_spacing  2.0
 set sram_metal5_pitch    16.0
 set sram_metal5_offset   2.0
+
+# Extra Metal5 pairs around the feed pins' height
+set supply_band_height   120.0
 
 # The chip's TopMetal2 straps cross near mid-height, VDD above VSS
 set supply_tap_count     5
