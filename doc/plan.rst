@@ -306,26 +306,27 @@ run therefore never shows an earlier pass as the new result.
 The outline is a 3:2 rectangle fixed at RTL freeze from 53% starting utilization, counted as standard cells after
 scan replacement plus macros over the core area. The RTL is frozen at the commit that states it in the README, and a
 later RTL change needs a reason from a report, a review or a failing test. The outline is derived below from the
-frozen RTL's floorplan stage (``make floorplan``), whose standard-cell area after scan replacement is 867,898 um2.
+two-lane RTL's floorplan stage (``make floorplan``), whose standard-cell area after scan replacement is 725,256 um2.
 
 .. table:: Outline
 
    ================================================  ====================
    Item                                              Value
    ================================================  ====================
-   Standard cells after scan replacement             867,898 um2
+   Standard cells after scan replacement             725,256 um2
    Macros                                            1,393,705 um2
-   Core area at 53%                                  4,267,175 um2
-   Core on the site grid                             2,533.9 x 1,685.6 um
-   Die (core plus 4.32 um and 3.78 um margins), 3:2  2,542.5 x 1,695.0 um
-   Die area                                          4,309,538 um2
-   Core area on the site grid                        4,271,076 um2
+   Core area at 53%                                  3,998,040 um2
+   Core on the site grid (5,103 sites, 432 rows)     2,449.44 x 1,632.96 um
+   Die (core plus 4.32 um and 3.78 um margins), 3:2  2,458.08 x 1,640.52 um
+   Die area                                          4,032,548 um2
+   Core area on the site grid                        3,999,838 um2
    Starting utilization on that core                 53.0%
    ================================================  ====================
 
-The cells exceed the plan's 0.7 mm2 because each macro keeps its own launch and capture registers and the
-multipliers map to many cells on this kit (the first synthesis record in ``runs/`` gives the counts). The macros may be mirrored but never rotated, because their supply pins run vertically on
-Metal4 and the Metal5 grid must cross them. Their pins all lie on one long edge, so every macro faces a channel that
+The four-lane outline was 2,542.5 x 1,695.0 um on 867,898 um2 of cells. The cells exceed the plan's 0.7 mm2
+because each macro keeps its own launch and capture registers and the multipliers map to many cells on this kit (the
+first synthesis record in ``runs/`` gives the counts). The macros may be mirrored but never rotated, because their
+supply pins run vertically on Metal4 and the Metal5 grid must cross them. Their pins all lie on one long edge, so every macro faces a channel that
 opens onto the logic.
 
 The macro sizes that set the columns are given below.
@@ -340,9 +341,15 @@ The macro sizes that set the columns are given below.
    ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64       118.78       0.049
    ====================================  ===========  ===========  ==========
 
-The fifteen macros take 3 x 0.150 + 8 x 0.093 + 4 x 0.049 = 1.39 mm2. Two frame-2 banks side by side take 833.3 um
-with 10 um between them, so the west column is 860 um wide. A flow bank is 784.5 um wide, so the east column is
-about 800 um. The spine between them is about 845 um wide on the frozen outline.
+The fifteen macros take 3 x 0.150 + 8 x 0.093 + 4 x 0.049 = 1.39 mm2. The region bounds are derived by the flow
+from the core box and the macro widths, never set as numbers. Two frame-2 banks side by side take 843.28 um with 10 um
+between them, and a 12 um spine halo makes the west column 855.28 um wide. A flow bank is 784.48 um wide and sits
+flush with the core's east edge, so with its halo the east column starts at 1,652.96 um. A 10 um gap on each side
+leaves the spine 777.7 um wide, from 865.28 to 1,642.96 um.
+
+Macros that meet back to back keep 2.5 um between them, and the spine-side halos reach 2.5 um past each macro
+corner. The kit's well rule (NW.b1) wants 1.8 um between n-wells of different nets, and the DRC deck marked every
+shared edge and three corners of the four-lane floorplan, where the macros abutted.
 
 The floorplan follows the data flow from west to east in three regions.
 
@@ -351,12 +358,12 @@ The floorplan follows the data flow from west to east in three regions.
    ============  ==================  ===============================================================================
    Region        x (um)              Contents
    ============  ==================  ===============================================================================
-   West column   0 to 860            from north: frame 1 (pins south), channel W1, frame-2 banks 0 and 1 side by
+   West column   0 to 855.28         from north: frame 1 (pins south), channel W1, frame-2 banks 0 and 1 side by
                                      side (pins north), frame-2 banks 2 and 3 (pins south), channel W2,
                                      coefficient bank 0 (pins north), coefficient bank 1 (pins south), channel W3
-   Spine         about 880 to 1,725  north: register port, TDR, MBIST control, sequencer; west half: warp and
+   Spine         865.28 to 1,642.96  north: register port, TDR, MBIST control, sequencer; west half: warp and
                                      coefficient units; east half: relaxation lanes
-   East column   about 1,735 to end  four pairs, each flow copy 0 bank b (pins south) over copy 1 bank b (pins
+   East column   1,652.96 to end     four pairs, each flow copy 0 bank b (pins south) over copy 1 bank b (pins
                                      north) facing channel Eb, pairs back to back
    ============  ==================  ===============================================================================
 
@@ -364,7 +371,7 @@ The tile stream enters on the west edge at channel W1, where frame 1 and the fir
 flow stream leaves on the east edge at a channel near mid-height. The register port, the TAP signals, the clock, the
 resets and the scan ports are on the north edge over the spine. Launch and capture registers sit along each macro's
 pin edge in its channel, and the channels carry the buses to the spine on Metal3 and Metal5. Macros sit flush with
-the core edge and back to back, so halos are needed only on pin edges and toward the spine. The channel mouths have
+the core edge and 2.5 um apart back to back, so halos are needed only on pin edges and toward the spine. The channel mouths have
 soft placement blockages against over-filling.
 
 No signal crosses a macro vertically, since Metal1 to Metal4 are blocked over it and Metal5 runs across. Every net
@@ -379,6 +386,26 @@ The grid uses Metal1 rails, Metal5 horizontal straps across the macros (to reach
 TopMetal1 vertical straps. Signals use Metal1 to Metal5. TopMetal2 belongs to the chip: its VDD and VSS straps cross
 the block near mid-height and feed it at five TopMetal1 pins a rail, about a fifth of the width apart. The IR
 analysis puts its sources there and nowhere else.
+
+The grid's dimensions are given below. The Metal5 straps come in VDD and VSS pairs centred between rails, so that
+they clear the rails' via stacks to TopMetal1.
+
+.. table:: Power grid
+
+   =========================  ========  ==========  =======================================================
+   Layer                      Width     Pitch       Use
+   =========================  ========  ==========  =======================================================
+   Metal1                     0.44 um   3.78 um     cell rails, joined to TopMetal1 by via stacks
+   Metal5, core               2.0 um    60.48 um    a VDD and VSS pair in each period
+   Metal5, supply band        2.0 um    15.12 um    three more pairs in each period within 60 um of the feeds
+   Metal5, over the macros    2.0 um    16.0 um     to the macros' Metal4 supply pins
+   TopMetal1                  6.0 um    75.6 um     VDD and VSS straps, the feed pins on five of each
+   =========================  ========  ==========  =======================================================
+
+A feed pin lies on one TopMetal1 strap in seven, and the current for the straps between feeds spreads sideways near
+the pins. On the four-lane grid that spread ran through the Metal1 rails beside the feeds, which reached 1.447 times
+their derated limit. The supply band of Metal5 pairs, 120 um high around the feeds, gives that spread a path
+above the rails, and the EM check judges the result.
 
 The part runs at 125 C junction for fifteen years, so the supply straps and vias are held to 60% of their technology
 LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. Static drop

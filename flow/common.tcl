@@ -440,7 +440,9 @@ proc buffer_channel_crossings {} {
 # remove_buffers with an empty or unmatched list strips every buffer, the
 # clock tree too.
 proc remove_rebuffer_chains {} {
-  set chained [dict create]
+  global rebuffer_chain_min
+  set next [dict create]
+  set driven [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
       continue
@@ -456,13 +458,31 @@ proc remove_rebuffer_chains {} {
         }
       }
       if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-        dict set chained [$inst getName] 1
-        dict set chained [[lindex $loads 0] getName] 1
+        dict set next [$inst getName] [[lindex $loads 0] getName]
+        dict set driven [[lindex $loads 0] getName] 1
       }
     }
   }
-  set names [dict keys $chained]
+
+  # Only long runs go: a pair or three in a row is ordinary rebuffering of a
+  # long wire, and removing those undid the repair of real paths.
+  set names {}
+  foreach head [dict keys $next] {
+    if {[dict exists $driven $head]} {
+      continue
+    }
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $rebuffer_chain_min} {
+      lappend names {*}$chain
+    }
+  }
   if {[llength $names] == 0} {
+    puts "no rebuffer chain of $rebuffer_chain_min or more cells"
     return
   }
   set before [buffer_count]

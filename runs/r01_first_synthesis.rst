@@ -30,13 +30,34 @@ about 8,000 cells over the quick run. Its hierarchical count is 22,155 cells in 
 coefficient unit, 7,194 in the warp unit, 4,759 in the memory subsystem and 3,867 in the bank switch. The kit has
 no full-adder cell, so each multiplier of the warp and coefficient units costs 800 to 930 cells.
 
-3 Decision
-==========
+3 First decision
+================
 
-``LANES`` stays at 4. With two lanes the placed count would come nearer the plan's estimate (about 48,000, scaled
-from the quick runs, against 58,187 after the clock tree with four), but the sweeps would take 11,040 cycles and the
-tile pair 18,468 by the budget, which misses the specification's 13,500-cycle goal on ``bench_tile_cycles``. Four lanes fit the floorplan at 57% placed
-utilization and stay far below the specification's cell ceiling (65,000 at the top level, with 1.5 times that allowed
-in the synthesized netlist), so the trial synthesis does not need two lanes. The placed count is therefore above the
-plan's estimate, and the headroom question of design review finding 9 is answered by the floorplan's utilization
-rather than by the count.
+``LANES`` first stayed at 4. With two lanes the placed count would come nearer the plan's estimate, but the sweeps
+would take 11,040 cycles and the tile pair 18,468 by the budget, which missed the 13,500-cycle goal then locked on
+``bench_tile_cycles``. Four lanes fit the floorplan at 57% placed utilization and stayed below the specification's
+cell ceiling of 65,000.
+
+4 Decision after the first routed run
+=====================================
+
+The first routed database (run 19, commit 8e09aaf) held 63,001 instances with four lanes, near twice the
+specification's 32,500 and within 2,000 of the 65,000 ceiling before any repair after detailed routing. The
+requirements accept two lanes when the trial synthesis needs them, and the limit with two lanes is 19,000 cycles a
+tile pair, so the four-lane count was the miss that decided. ``LANES`` is 2 from commit dc91f33, and the outline was
+derived again from the two-lane floorplan stage.
+
+.. table:: Four lanes and two lanes in the flow
+
+   ====================================  ===========  ===========  =====================================
+   Figure                                4 lanes      2 lanes      Two-lane source
+   ====================================  ===========  ===========  =====================================
+   Logic cells at ``make synth``         47,540       38,455       run 21, ``synth.summary``
+   Cell area after scan replacement      867,898 um2  725,256 um2  run 21, ``floorplan.summary``
+   Placed instances                      58,979       47,321       run 21, ``place.summary``
+   Die                                   4.310 mm2    4.033 mm2    specification section 9
+   Cycles a tile pair by the budget      13,092       18,468       specification section 6
+   ====================================  ===========  ===========  =====================================
+
+The four-lane placed count is run 16's. Two lanes keep every function: the lane count sets only the strip height and
+the number of Jacobi datapaths.

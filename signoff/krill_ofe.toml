@@ -144,10 +144,10 @@ mode        = "func"
 workload    = "test=workload"
 from_ns     = "peak_from_ns"
 to_ns       = "peak_to_ns"
-sources.VDD = [["TopMetal1",  251.12, 861.72], ["TopMetal1",  780.32, 861.72], ["TopMetal1", 1233.92, 861.72],
-               ["TopMetal1", 1763.12, 861.72], ["TopMetal1", 2292.32, 861.72]]
-sources.VSS = [["TopMetal1",  288.92, 831.72], ["TopMetal1",  742.52, 831.72], ["TopMetal1", 1271.72, 831.72],
-               ["TopMetal1", 1800.92, 831.72], ["TopMetal1", 2254.52, 831.72]]
+sources.VDD = [["TopMetal1",  251.12, 835.26], ["TopMetal1",  704.72, 835.26], ["TopMetal1", 1233.92, 835.26],
+               ["TopMetal1", 1687.52, 835.26], ["TopMetal1", 2216.72, 835.26]]
+sources.VSS = [["TopMetal1",  213.32, 805.26], ["TopMetal1",  742.52, 805.26], ["TopMetal1", 1196.12, 805.26],
+               ["TopMetal1", 1725.32, 805.26], ["TopMetal1", 2178.92, 805.26]]
 
 # ----------------------------------------------------------------------------
 # Faults

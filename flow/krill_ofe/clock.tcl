@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 lassign [core_box] core_llx core_lly core_urx core_ury
 set channels [channel_boxes]
 set banks [find_banks]
+lassign [region_bounds] - spine_left spine_right east_column_left
 set spine_x1 [expr {$core_llx + $spine_left}]
 set spine_x2 [expr {$core_llx + $spine_right}]
 set east_x1 [expr {$core_llx + $east_column_left}]

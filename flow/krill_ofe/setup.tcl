@@ -124,6 +124,7 @@ set utilization_max_pct  62.0
 set place_density        0.62
 set place_timing_driven  0
 set place_routability    1
+set wrapper_logic_depth  8
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -147,6 +148,7 @@ set insertion_limit_ns   3.0
 set setup_margin_ns      0.05
 set hold_margin_ns       0.05
 set max_buffer_percent   20
+set rebuffer_chain_min   4
 
 # ----------------------------------------------------------------------------
 # Global routing

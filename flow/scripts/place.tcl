@@ -105,6 +105,89 @@ foreach channel [dict keys $channel_wrappers] {
 }
 
 # ----------------------------------------------------------------------------
+# Wrapper logic into the same channels
+# ----------------------------------------------------------------------------
+# Synthesis names only the wrappers' registers, so the logic between them
+# (the BIST checkers' parity and fail logic, run 19's worst paths) stayed in
+# the spine, a channel's length from its registers. A cell whose every input
+# is driven from one channel goes to that channel, at the mean place of its
+# drivers, in order from the registers outward.
+set channel_of [dict create]
+foreach channel [dict keys $channel_wrappers] {
+  foreach macro [dict get $channel_wrappers $channel] {
+    set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+        dict set channel_of [$inst getName] $channel
+      }
+    }
+  }
+}
+
+set logic_moved [dict create]
+for {set pass 0} {$pass < $wrapper_logic_depth} {incr pass} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $channel_of $name] || [[$inst getMaster] isBlock] ||
+        [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set tag ""
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        set tag ""
+        break
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![dict exists $channel_of [$driver getName]]} {
+        set tag ""
+        break
+      }
+      set driver_channel [dict get $channel_of [$driver getName]]
+      if {$tag ne "" && $tag ne $driver_channel} {
+        set tag ""
+        break
+      }
+      set tag $driver_channel
+      lassign [$driver getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$tag eq ""} {
+      continue
+    }
+    lassign [dict get $channels $tag] llx lly urx ury
+    set master [$inst getMaster]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set x [expr {min(max($x, [to_dbu [expr {$llx + $inset}]]), [to_dbu [expr {$urx - $inset}]] - [$master getWidth])}]
+    set y [expr {min(max($y, [to_dbu [expr {$lly + $inset}]]), [to_dbu [expr {$ury - $inset}]] - [$master getHeight])}]
+    $inst setLocation $x $y
+    dict set channel_of $name $tag
+    dict incr logic_moved $tag
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+dict for {channel count} $logic_moved {
+  puts [format "channel %-3s %4d logic cells moved in" $channel $count]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are stitched by location once the cells have places. The tie cells
