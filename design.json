@@ -47,7 +47,8 @@
       "+test=framing",
       "+test=resets",
       "+test=crossing",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

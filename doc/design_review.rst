@@ -124,6 +124,32 @@ The table gives each finding with its failing case, severity, fix and coverage.
        pair's first warp pass starts.
      - testbench run ``registers``: ALPHA2 written during a pair, both pairs' flow against vectors of their own alpha
        squared
+   * - L1
+     - The workload run computed its power window from four-lane sweep lengths and clamped a sweep that it found
+       too long. With two lanes the level-0 sweep of 1,036 cycles was clamped to 524, so the window held two of the
+       four finest-level sweeps (2,096 of 4,144 cycles) and missed the next pair's load and pyramid, which overlap
+       the first of them. IR and EM were then judged below the sustained peak.
+     - serious
+     - The window is taken from port events. The next pair's first beat, waiting at ``s_tile_tready``, is taken
+       in the first cycle of the sweeps after the second level-0 warp pass, and the sweeps end where the output
+       starts, ``OUTPUT_CYCLES`` before the pair's last flow beat. A window that is not four level-0 sweeps of
+       2,048 / ``LANES`` cycles plus at most 12 each fails the run, and nothing is clamped. A second window covers
+       that warp pass, whose length is the level's pixels plus the mean fill in ``WARP_CYCLES``, because with two
+       lanes the warp and coefficient units may draw the larger peak.
+     - testbench run ``workload``: ``FIGURE peak_from_ns`` and ``peak_to_ns`` (4,144 cycles) and ``warp_from_ns``
+       and ``warp_to_ns`` (2,064 cycles), a window out of range failing the run; power in both windows open until
+       the next sign-off run with power
+   * - L2
+     - With two lanes a pair takes about 18,470 cycles from its first beat, but the testbench held the first pair
+       to 13,500 cycles and ``SWEEP_CYCLES`` to 5,376 to 5,664, and gave a whole pair 16,000 or 20,000 cycles in
+       the framing, resets, registers, stalls and mbist runs. Every run failed on correct RTL.
+     - serious
+     - The testbench has one lane count, which must equal ``LANES`` of the package at time zero or the run fails.
+       The sweep floor and ceiling, the level-0 sweep length and the pair ceiling (13,500 cycles with four lanes,
+       19,000 with two, none for any other count) are derived from it, and every wait for a whole pair is the
+       pair ceiling plus 25% (twice that for two pairs).
+     - every testbench run at two lanes; a testbench built for four lanes fails at time zero against the two-lane
+       package; coverage and mutants run again
    * - L4
      - With two lanes a sweep reads three flow banks, writes one and reads one coefficient bank a cycle. A group of
        four flow banks under March C- does four operations a cycle in the east column, half of them writes, and
@@ -133,5 +159,6 @@ The table gives each finding with its failing case, severity, fix and coverage.
        coefficient bank 0 with flow banks 3 to 5, coefficient bank 1 with flow banks 6 and 7, and the four frame-2
        banks, which a warp pass reads together. Group code 3 selects the fourth group and is no longer refused. Each
        group has its own BIST clock gate, and group 3 sweeps 256 words.
-     - MBIST power by macro column on the final netlist against the functional peak (open, not yet run); testbench
-       run ``mbist`` with the four groups (open until the testbench checks them)
+     - testbench run ``mbist``: each group's fail mask and run length (10,240 cycles for groups 0 to 2, 5,120 for
+       group 3, each within 32 cycles), group 3 accepted from idle and refusals only while a pair is in hand; MBIST
+       power by macro column on the final netlist against the functional peak (open, not yet run)

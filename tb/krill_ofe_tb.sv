@@ -47,20 +47,46 @@ package ofe_tb_pkg;
   localparam int FLOW_BEATS  = 1024;
 
   // ==========================================================================
-  // Cycle budget with four lanes
+  // Cycle budget
   // ==========================================================================
+
+  // Must equal ofe_pkg::LANES, which the main block checks at time zero.
+  localparam int LANES = 2;
+
+  // pixels of the three levels, finest first
+  localparam int LEVELS        = 3;
+  localparam int LEVEL0_PIXELS = 2048;
+  localparam int LEVEL_PIXELS  = 2048 + 512 + 128;
+
+  // two warp passes a level at one pixel a cycle, eight sweeps at LANES pixels a cycle
+  localparam int WARP_PASSES = 2 * LEVELS;
+  localparam int SWEEPS      = 8 * LEVELS;
+  localparam int WARP_FILL   = 16;
+  localparam int SWEEP_FILL  = 12;
 
   localparam int LOAD_CEILING    = 516;
   localparam int PYRAMID_CEILING = 408;
-  localparam int WARP_CEILING    = 5472;
-  localparam int SWEEP_CEILING   = 5664;
+  localparam int WARP_FLOOR      = 2 * LEVEL_PIXELS;
+  localparam int WARP_CEILING    = WARP_FLOOR + WARP_PASSES * WARP_FILL;
+  localparam int SWEEP_FLOOR     = 8 * LEVEL_PIXELS / LANES;
+  localparam int SWEEP_CEILING   = SWEEP_FLOOR + SWEEPS * SWEEP_FILL;
   localparam int OUTPUT_CEILING  = 1032;
-  localparam int PAIR_CEILING    = 13500;
 
-  // work without fill or drain, the lower bound of each count
-  localparam int WARP_FLOOR   = 2 * (128 + 512 + 2048);
-  localparam int SWEEP_FLOOR  = 8 * (32 + 128 + 512);
-  localparam int LEVEL0_SWEEP = 512;
+  localparam int LEVEL0_WARP_FLOOR    = LEVEL0_PIXELS;
+  localparam int LEVEL0_WARP_CEILING  = LEVEL0_WARP_FLOOR + WARP_FILL;
+  localparam int LEVEL0_SWEEP_FLOOR   = LEVEL0_PIXELS / LANES;
+  localparam int LEVEL0_SWEEP_CEILING = LEVEL0_SWEEP_FLOOR + SWEEP_FILL;
+
+  // the specification's limit a tile pair, given for four and two lanes only
+  localparam int PAIR_CEILING = (LANES == 4) ? 13500 : (LANES == 2) ? 19000 : 0;
+
+  // Every wait for a whole pair allows the ceiling plus 25%, and a wait for
+  // two pairs twice that.
+  localparam int PAIR_WAIT     = PAIR_CEILING + PAIR_CEILING / 4;
+  localparam int TWO_PAIR_WAIT = 2 * PAIR_WAIT;
+
+  // a point in the warp passes and sweeps of a pair whose first beat was just taken
+  localparam int MID_PROCESSING = LOAD_CEILING + PYRAMID_CEILING + WARP_CEILING / 2;
 
   // ==========================================================================
   // Test data register
@@ -75,18 +101,38 @@ package ofe_tb_pkg;
     if (index <= 4)
       return $sformatf("frame 2 bank %0d", index - 1);
     if (index <= 12)
-      return $sformatf("flow copy %0d bank %0d", (index - 5) / 4, (index - 5) % 4);
+      return $sformatf("flow bank %0d", index - 5);
     return $sformatf("coefficient bank %0d", index - 13);
   endfunction
 
   // fail bits of the macros in each MBIST group
   function automatic logic [14:0] group_macros(int group);
     case (group)
-      0:       return 15'b010_0001_1110_0001;
-      1:       return 15'b101_1110_0000_0110;
-      2:       return 15'b000_0000_0001_1000;
-      default: return 15'd0;
+      0:       return 15'b000_0000_1110_0001;
+      1:       return 15'b010_0111_0000_0000;
+      2:       return 15'b101_1000_0000_0000;
+      default: return 15'b000_0000_0001_1110;
     endcase
+  endfunction
+
+  // March C- takes ten operations an address in each of two backgrounds
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int BACKGROUNDS      = 2;
+
+  // entry, exit and the two-cycle STATUS polling that measures a run
+  localparam int MBIST_ALLOWANCE = 32;
+
+  // group 3 holds only the 256-word frame-2 banks
+  function automatic int group_words(int group);
+    return (group == 3) ? 256 : 512;
+  endfunction
+
+  function automatic int mbist_cycles(int group);
+    return MARCH_OPERATIONS * group_words(group) * BACKGROUNDS;
+  endfunction
+
+  function automatic int mbist_wait(int group);
+    return mbist_cycles(group) + mbist_cycles(group) / 4;
   endfunction
 
 endpackage
@@ -104,7 +150,7 @@ module krill_ofe_tb;
   real   clk_period  = 8.695;
   real   tck_period  = 100.0;
   real   tck_offset  = 13.3;
-  real   watchdog_us = 4000.0;
+  real   watchdog_us = 6000.0;
 
   int  errors = 0;
   bit  armed  = 1'b0;
@@ -354,10 +400,36 @@ module krill_ofe_tb;
   end
 
   // ==========================================================================
+  // Ramp pairs
+  // ==========================================================================
+
+  // Both frames of a ramp pair are constant along one axis and rise along the
+  // other, frame 2 darker by RAMP_OFFSET. Warped samples then run past the
+  // tile edge, where the residual never closes, so the flow grows at every
+  // warp pass and reaches the limit of its range. Kind 0 and 1 ramp in x, 2
+  // and 3 in y, and the odd kinds are mirrored.
+  localparam int RAMP_KINDS  = 4;
+  localparam int RAMP_OFFSET = 200;
+  localparam int FLOW_MIN    = -32768;
+  localparam int FLOW_MAX    = 32767;
+
+  function automatic logic [7:0] ramp_pixel(int kind, bit second, int x, int y);
+    int position;
+    int value;
+    position = (kind >= 2) ? y : x;
+    if (kind % 2 == 1)
+      position = ((kind >= 2) ? 31 : 63) - position;
+    value = ((kind >= 2) ? 8 : 4) * position;
+    if (second)
+      value = (value > RAMP_OFFSET) ? value - RAMP_OFFSET : 0;
+    return 8'(value);
+  endfunction
+
+  // ==========================================================================
   // Tile source
   // ==========================================================================
 
-  localparam int MAX_COMMANDS = 64;
+  localparam int MAX_COMMANDS = 256;
 
   int     cmd_count = 0;
   int     cmd_pair        [MAX_COMMANDS];
@@ -372,6 +444,7 @@ module krill_ofe_tb;
   bit     cmd_finished    [MAX_COMMANDS];
   longint cmd_first_cycle [MAX_COMMANDS];
   longint cmd_last_cycle  [MAX_COMMANDS];
+  bit     cmd_waited      [MAX_COMMANDS];
 
   int  src_ptr      = 0;
   int  src_base     = 0;
@@ -381,6 +454,7 @@ module krill_ofe_tb;
   bit  src_raw      = 1'b0;
   int  src_gap_pct  = 0;
   int  src_gap_left = 0;
+  bit  src_pause    = 1'b0;
 
   function automatic int add_command(int pair, int beats, int last_at, bit expect_flow,
                                      int alpha, longint start_at, int ready_from);
@@ -402,6 +476,7 @@ module krill_ofe_tb;
     cmd_finished[index]    = 1'b0;
     cmd_first_cycle[index] = -1;
     cmd_last_cycle[index]  = -1;
+    cmd_waited[index]      = 1'b0;
     cmd_count++;
     return index;
   endfunction
@@ -426,15 +501,23 @@ module krill_ofe_tb;
   endfunction
 
   function automatic logic [63:0] beat_data(int index, int beat);
+    logic [63:0] data;
     if (cmd_pair[index] < 0)
       return random_beat();
+    if (cmd_pair[index] >= PAIRS) begin
+      for (int i = 0; i < 8; i++)
+        data[8*i +: 8] = ramp_pixel(cmd_pair[index] - PAIRS, beat >= TILE_BEATS / 2,
+                                    8 * (beat % 8) + i, (beat % (TILE_BEATS / 2)) / 8);
+      return data;
+    end
     return tile_memory[cmd_pair[index]*TILE_BEATS + beat];
   endfunction
 
-  function automatic void accept_beat();
+  function automatic void accept_beat(bit waited);
     if (src_beat == 0) begin
       cmd_started[src_ptr]     = 1'b1;
       cmd_first_cycle[src_ptr] = cyc;
+      cmd_waited[src_ptr]      = waited;
     end
     cmd_last_cycle[src_ptr] = cyc;
     src_beat++;
@@ -470,7 +553,7 @@ module krill_ofe_tb;
           src_busy = 1'b1;
           src_beat = 0;
         end
-        if (src_busy) begin
+        if (src_busy && !src_pause) begin
           if (src_gap_left > 0)
             src_gap_left--;
           else if (src_gap_pct > 0 && random_below(100) < src_gap_pct) begin
@@ -487,9 +570,10 @@ module krill_ofe_tb;
           && src_beat >= cmd_ready_from[src_ptr] && ready !== 1'b1)
         fail($sformatf("s_tile_tready low at beat %0d of a long pair being discarded", src_beat + 1));
 
-      src_holding = s_tile_tvalid && ready !== 1'b1;
+      // a beat taken in the cycle tready rises had been waiting for it
       if (s_tile_tvalid && ready === 1'b1 && rst_n)
-        accept_beat();
+        accept_beat(src_holding);
+      src_holding = s_tile_tvalid && ready !== 1'b1;
     end
   end
 
@@ -530,6 +614,54 @@ module krill_ofe_tb;
                      $signed(word[47:32]), $signed(word[63:48]));
   endfunction
 
+  logic [63:0] ramp_flow [FLOW_BEATS];
+
+  // The flow of a ramp pair follows from symmetry: the cross component is
+  // zero, and the flow is the same at every pixel of a line across the ramp.
+  // Along the ramp the reference model gives a flow that never falls and
+  // ends at the limit of its range (FLOW_MAX, or FLOW_MIN when mirrored).
+  function automatic void check_ramp_flow(int kind);
+    int  along [64];
+    int  value;
+    int  other;
+    int  x;
+    int  y;
+    int  position;
+    int  length;
+    int  faults;
+    bit  vertical;
+    vertical = kind >= 2;
+    length   = vertical ? 32 : 64;
+    faults   = 0;
+    for (int beat = 0; beat < FLOW_BEATS; beat++)
+      for (int half = 0; half < 2; half++) begin
+        value    = vertical ? int'($signed(ramp_flow[beat][32*half + 16 +: 16]))
+                            : int'($signed(ramp_flow[beat][32*half +: 16]));
+        other    = vertical ? int'($signed(ramp_flow[beat][32*half +: 16]))
+                            : int'($signed(ramp_flow[beat][32*half + 16 +: 16]));
+        x        = beat % 64;
+        y        = 2 * (beat / 64) + half;
+        position = vertical ? y : x;
+        if (other != 0)
+          faults++;
+        if (vertical ? x == 0 : y == 0)
+          along[position] = value;
+        else if (value != along[position])
+          faults++;
+      end
+    for (int p = 1; p < length; p++)
+      if (along[p] < along[p - 1])
+        faults++;
+    if (kind % 2 == 0 ? along[length - 1] != FLOW_MAX : along[0] != FLOW_MIN)
+      faults++;
+    if (faults > 0)
+      fail($sformatf("ramp %0d: %0d flow values break the ramp's symmetry, order or limit (%0d to %0d)", kind,
+                     faults, along[0], along[length - 1]));
+    else
+      $display("ramp %0d: flow symmetric, ordered and at its limit (%0d to %0d)", kind, along[0],
+               along[length - 1]);
+  endfunction
+
   function automatic void consume_flow(logic [63:0] data, logic last);
     int          pair;
     logic [63:0] expected;
@@ -540,7 +672,9 @@ module krill_ofe_tb;
     pair = exp_pair[0];
     if (sink_beat == 0)
       flow_first_cycle[flow_done] = cyc;
-    expected = flow_memory[pair*FLOW_BEATS + sink_beat];
+    if (pair >= PAIRS)
+      ramp_flow[sink_beat] = data;
+    expected = (pair >= PAIRS) ? data : flow_memory[pair*FLOW_BEATS + sink_beat];
     if (data !== expected) begin
       pair_mismatches++;
       if (pair_mismatches <= 4)
@@ -552,7 +686,9 @@ module krill_ofe_tb;
       fail($sformatf("pair %02d: m_flow_tlast is %b on beat %0d", pair, last, sink_beat + 1));
     sink_beat++;
     if (sink_beat == FLOW_BEATS) begin
-      if (pair_mismatches > 0)
+      if (pair >= PAIRS)
+        check_ramp_flow(pair - PAIRS);
+      else if (pair_mismatches > 0)
         fail($sformatf("pair %02d: %0d of 1024 flow beats differ from the model", pair, pair_mismatches));
       else
         $display("pair %02d: flow equals the model (cycles %0d to %0d)", pair, flow_first_cycle[flow_done], cyc);
@@ -957,6 +1093,8 @@ module krill_ofe_tb;
       fail($sformatf("%0d good pairs produced no flow", exp_pair.size()));
   endtask
 
+  bit held_pair = 1'b0;
+
   // Everything in flight is dropped at a core reset. With keep_source the
   // source carries on with the pair it was sending.
   function automatic void core_flush(bit keep_source);
@@ -965,6 +1103,8 @@ module krill_ofe_tb;
     sink_beat             = 0;
     pair_mismatches       = 0;
     flow_done_since_reset = 0;
+    src_pause             = 1'b0;
+    held_pair             = 1'b0;
     if (keep_source) begin
       if (src_busy) begin
         cmd_expect[src_ptr] = 1'b0;
@@ -1147,6 +1287,11 @@ module krill_ofe_tb;
   // workload: sustained tile pairs, throughput and power window
   // ==========================================================================
 
+  // a clk cycle starts at the rising edge that sets cyc to its number
+  function automatic real cycle_start_ns(longint cycle);
+    return (2.0 * cycle - 1.0) * clk_period / 2.0;
+  endfunction
+
   task automatic test_workload();
     localparam int COUNT = 5;
     int     workload_pairs [COUNT];
@@ -1160,11 +1305,14 @@ module krill_ofe_tb;
     int     sweep_max;
     int     output_max;
     int     window_pair;
-    int     window_sweep;
-    int     window_sweep_cycles;
+    int     window_next;
+    int     window_warp_cycles;
     int     window_output_cycles;
-    longint window_to;
-    longint window_from;
+    int     level0_warp;
+    longint sweeps_from;
+    longint sweeps_to;
+    longint warp_from;
+    longint warp_to;
 
     // alpha2 changes from pair to pair: 256, 16, 256, 4095, 256
     workload_pairs = '{0, 5, 1, 7, 3};
@@ -1177,26 +1325,26 @@ module krill_ofe_tb;
     wait (cmd_alpha_done[first_index]);
     enable_input();
 
-    tile_cycles       = 0;
-    pair_cycles_first = 0;
-    load_max          = 0;
-    pyramid_max       = 0;
-    warp_max          = 0;
-    sweep_max         = 0;
-    output_max        = 0;
-    window_pair       = COUNT - 2;
-    window_sweep_cycles  = 0;
+    tile_cycles          = 0;
+    pair_cycles_first    = 0;
+    load_max             = 0;
+    pyramid_max          = 0;
+    warp_max             = 0;
+    sweep_max            = 0;
+    output_max           = 0;
+    window_pair          = COUNT - 2;
+    window_warp_cycles   = 0;
     window_output_cycles = 0;
 
     for (int i = 0; i < COUNT; i++) begin
-      wait_flow(i + 1, 20000, $sformatf("workload pair %0d", i));
+      wait_flow(i + 1, PAIR_WAIT, $sformatf("workload pair %0d", i));
       if (flow_done < i + 1)
         return;
       check_counters(i, 1'b1, $sformatf("workload pair %0d", i));
       if (i == 0) begin
         pair_cycles_first = last_pair_cycles;
         if (last_pair_cycles > PAIR_CEILING)
-          fail($sformatf("first pair takes %0d cycles, budget %0d", last_pair_cycles, PAIR_CEILING));
+          fail($sformatf("first pair takes %0d cycles, limit %0d", last_pair_cycles, PAIR_CEILING));
       end else begin
         interval = int'(flow_last_cycle[i] - flow_last_cycle[i - 1]);
         if (interval > tile_cycles)
@@ -1204,7 +1352,7 @@ module krill_ofe_tb;
         $display("workload: pair %0d ends %0d cycles after pair %0d", i, interval, i - 1);
       end
       if (i == window_pair) begin
-        window_sweep_cycles  = last_sweep_cycles;
+        window_warp_cycles   = last_warp_cycles;
         window_output_cycles = last_output_cycles;
       end
       load_max    = last_load_cycles    > load_max    ? last_load_cycles    : load_max;
@@ -1213,21 +1361,46 @@ module krill_ofe_tb;
       sweep_max   = last_sweep_cycles   > sweep_max   ? last_sweep_cycles   : sweep_max;
       output_max  = last_output_cycles  > output_max  ? last_output_cycles  : output_max;
     end
+    if (tile_cycles == 0 || tile_cycles > PAIR_CEILING)
+      fail($sformatf("tile_cycles %0d, limit %0d", tile_cycles, PAIR_CEILING));
 
-    // Power window: the last four level-0 sweeps of the last pair whose
-    // sweeps overlap the next pair's load, which is the sustained peak. The
-    // window ends where that pair's output phase starts (its last flow beat
-    // less OUTPUT_CYCLES) and spans four level-0 sweeps, each taken from
-    // SWEEP_CYCLES with the same fill at every level.
-    window_sweep = (window_sweep_cycles / 8 - (32 + 128 + 512)) / 3 + LEVEL0_SWEEP;
-    if (window_sweep < LEVEL0_SWEEP || window_sweep > LEVEL0_SWEEP + 12)
-      window_sweep = LEVEL0_SWEEP + 12;
-    window_to   = flow_last_cycle[window_pair] - window_output_cycles + 1;
-    window_from = window_to - 4 * window_sweep;
+    // Power windows, both in the pair before the last, whose finest-level
+    // sweeps overlap the next pair's load and pyramid. The frame banks are
+    // released when its second level-0 warp pass ends, so the next pair's
+    // first beat, waiting at s_tile_tready, is taken in its first sweep
+    // cycle. The sweeps end where its output starts, OUTPUT_CYCLES before
+    // its last flow beat.
+    window_next = flow_cmd[window_pair] + 1;
+    sweeps_from = cmd_first_cycle[window_next];
+    sweeps_to   = flow_last_cycle[window_pair] - window_output_cycles + 1;
+    $display("workload: level-0 sweeps of pair %0d from cycle %0d to %0d, %0d cycles", window_pair, sweeps_from,
+             sweeps_to, sweeps_to - sweeps_from);
+    if (!cmd_waited[window_next])
+      fail("the first beat after the window pair's warp passes did not wait for s_tile_tready");
+    if (sweeps_from <= flow_last_cycle[window_pair - 1] || sweeps_to > flow_first_cycle[window_pair])
+      fail($sformatf("sweep window %0d to %0d lies outside pair %0d's processing", sweeps_from, sweeps_to,
+                     window_pair));
+    if (sweeps_to - sweeps_from < 4 * LEVEL0_SWEEP_FLOOR || sweeps_to - sweeps_from > 4 * LEVEL0_SWEEP_CEILING)
+      fail($sformatf("sweep window of %0d cycles, four level-0 sweeps take %0d to %0d", sweeps_to - sweeps_from,
+                     4 * LEVEL0_SWEEP_FLOOR, 4 * LEVEL0_SWEEP_CEILING));
+
+    // The warp window is the second level-0 warp pass, which ends in the
+    // cycle before the first sweep's start cycle. Its length is the level's
+    // pixels plus the mean fill of the pair's six warp passes.
+    level0_warp = LEVEL0_WARP_FLOOR + (window_warp_cycles - WARP_FLOOR) / WARP_PASSES;
+    warp_to     = sweeps_from - 1;
+    warp_from   = warp_to - level0_warp;
+    $display("workload: second level-0 warp pass of pair %0d from cycle %0d to %0d, %0d cycles", window_pair,
+             warp_from, warp_to, level0_warp);
+    if (level0_warp < LEVEL0_WARP_FLOOR || level0_warp > LEVEL0_WARP_CEILING)
+      fail($sformatf("level-0 warp pass of %0d cycles, budget %0d to %0d", level0_warp, LEVEL0_WARP_FLOOR,
+                     LEVEL0_WARP_CEILING));
 
     $display("FIGURE tile_cycles %0d", tile_cycles);
-    $display("FIGURE peak_from_ns %0d", longint'($ceil((2.0 * window_from - 1.0) * clk_period / 2.0)));
-    $display("FIGURE peak_to_ns %0d", longint'($floor((2.0 * window_to - 1.0) * clk_period / 2.0)));
+    $display("FIGURE peak_from_ns %0d", longint'($ceil(cycle_start_ns(sweeps_from))));
+    $display("FIGURE peak_to_ns %0d", longint'($floor(cycle_start_ns(sweeps_to))));
+    $display("FIGURE warp_from_ns %0d", longint'($ceil(cycle_start_ns(warp_from))));
+    $display("FIGURE warp_to_ns %0d", longint'($floor(cycle_start_ns(warp_to))));
     $display("FIGURE pair_cycles %0d", pair_cycles_first);
     $display("FIGURE load_cycles %0d", load_max);
     $display("FIGURE pyramid_cycles %0d", pyramid_max);
@@ -1260,9 +1433,9 @@ module krill_ofe_tb;
     enable_input();
 
     // stall the first pair's output long enough for the second to wait loaded
-    wait_flow_beat(0, 300, 20000, "stalls first pair");
+    wait_flow_beat(0, 300, PAIR_WAIT, "stalls first pair");
     sink_mode = SINK_HOLD;
-    wait_finished(second, 12000, "stalls second pair");
+    wait_finished(second, PAIR_WAIT, "stalls second pair");
     cycles(800);
     reg_read(ADDR_STATUS, status);
     if (status[3:0] !== 4'b1010)
@@ -1271,12 +1444,35 @@ module krill_ofe_tb;
       fail("a tile beat was accepted while a loaded pair was waiting");
     sink_mode = SINK_RANDOM;
 
-    wait_flow(2, 40000, "stalls");
+    wait_flow(2, TWO_PAIR_WAIT, "stalls");
     check_counters(1, 1'b0, "stalls");
-    wait_finished(blocked, 20000, "short pair after the stalled pairs");
+    wait_finished(blocked, PAIR_WAIT, "short pair after the stalled pairs");
     reg_check(ADDR_ERRORS, ERROR_SHORT, "stalls");
     wait_quiet(200);
     reg_check(ADDR_STATUS, 32'h0, "stalls idle");
+  endtask
+
+  // ==========================================================================
+  // saturation: ramp pairs that drive the flow to its limits
+  // ==========================================================================
+
+  task automatic test_saturation();
+    int first_index;
+
+    power_up_reset();
+    sink_mode   = SINK_READY;
+    first_index = cmd_count;
+    for (int kind = 0; kind < RAMP_KINDS; kind++)
+      void'(add_command(PAIRS + kind, TILE_BEATS, TILE_BEATS - 1, 1'b1, int'(ALPHA2_RESET), 0, -1));
+    wait (cmd_alpha_done[first_index]);
+    enable_input();
+    for (int kind = 0; kind < RAMP_KINDS; kind++) begin
+      wait_flow(kind + 1, PAIR_WAIT, $sformatf("ramp %0d", kind));
+      if (flow_done < kind + 1)
+        return;
+      check_counters(kind, 1'b1, $sformatf("ramp %0d", kind));
+    end
+    wait_quiet(100);
   endtask
 
   // ==========================================================================
@@ -1490,12 +1686,12 @@ module krill_ofe_tb;
     wait_beat(index_a, 100, 1000, "shadow pair A load");
     reg_check_bits(ADDR_STATUS, 32'hF, STATUS_LOADING, "STATUS while the first pair loads");
     reg_write(ADDR_ALPHA2, pair_alpha[pair_b]);
-    cycles(3000);
+    cycles(MID_PROCESSING);
     reg_check_bits(ADDR_STATUS, 32'hF, STATUS_PROCESSING, "STATUS while one pair is processed");
 
     // B's first beat is accepted in the ack cycle of the write meant for C
     ready_cycle = 0;
-    for (int i = 0; i < 20000 && ready_cycle == 0; i++) begin
+    for (int i = 0; i < PAIR_WAIT && ready_cycle == 0; i++) begin
       @(negedge clk);
       if (s_tile_tready === 1'b1)
         ready_cycle = cyc;
@@ -1516,14 +1712,14 @@ module krill_ofe_tb;
     reg_write(ADDR_CTRL, 32'h0);
     reg_check_bits(ADDR_STATUS, 32'hF, STATUS_LOADING | STATUS_PROCESSING, "STATUS while B loads behind A");
     wait_finished(index_b, 2000, "pair B after ENABLE was cleared");
-    wait_flow(base_done + 2, 30000, "shadow pairs A and B");
+    wait_flow(base_done + 2, TWO_PAIR_WAIT, "shadow pairs A and B");
     check_counters(flow_done - 1, 1'b0, "shadow pair B");
     cycles(300);
     if (cmd_started[index_c] || s_tile_tready !== 1'b0)
       fail("a pair was accepted with ENABLE clear");
     reg_check(ADDR_STATUS, 32'h0, "STATUS idle with ENABLE clear");
     reg_write(ADDR_CTRL, 32'h1);
-    wait_flow(base_done + 3, 16000, "shadow pair C");
+    wait_flow(base_done + 3, PAIR_WAIT, "shadow pair C");
     check_counters(flow_done - 1, 1'b0, "shadow pair C");
   endtask
 
@@ -1534,7 +1730,7 @@ module krill_ofe_tb;
     int base_done;
     base_done = flow_done;
     void'(queue_pair(2));
-    wait_flow_beat(base_done, 500, 20000, "wide counter pair");
+    wait_flow_beat(base_done, 500, PAIR_WAIT, "wide counter pair");
     sink_mode = SINK_HOLD;
     cycles(HOLD);
     sink_mode = SINK_READY;
@@ -1583,26 +1779,26 @@ module krill_ofe_tb;
     wait (cmd_alpha_done[good[0]]);
     enable_input();
 
-    wait_finished(short_last, 16000, "short pairs");
+    wait_finished(short_last, PAIR_WAIT, "short pairs");
     reg_check(ADDR_ERRORS, ERROR_SHORT, "ERRORS after short pairs");
     reg_write(ADDR_ERRORS, ERROR_SHORT);
-    wait_finished(long_last, 30000, "long pairs");
+    wait_finished(long_last, TWO_PAIR_WAIT, "long pairs");
     reg_check(ADDR_ERRORS, ERROR_LONG, "ERRORS after long pairs");
     reg_write(ADDR_ERRORS, ERROR_LONG);
-    wait_flow(3, 30000, "good pairs between bad ones");
+    wait_flow(3, TWO_PAIR_WAIT, "good pairs between bad ones");
     check_counters(2, 1'b0, "framing");
     reg_check(ADDR_ERRORS, 32'h0, "ERRORS after the good pairs");
 
     // reset mid-pair, then the rest of that pair up to its tlast
     good[3] = queue_pair(4);
-    wait_beat(good[3], 200, 16000, "pair before reset");
+    wait_beat(good[3], 200, PAIR_WAIT, "pair before reset");
     reset_and_probe(1'b1, -1, 1'b0, "reset mid-pair");
     good[4] = queue_pair(5);
     enable_input();
     remnant = good[3];
     wait_finished(remnant, 2000, "rest of the pair after reset");
     done_before = flow_done;
-    wait_flow(done_before + 1, 16000, "good pair after the remnant");
+    wait_flow(done_before + 1, PAIR_WAIT, "good pair after the remnant");
     check_counters(flow_done - 1, 1'b0, "after reset mid-pair");
     reg_check(ADDR_ERRORS, ERROR_SHORT, "ERRORS after the remnant");
     wait_quiet(200);
@@ -1666,10 +1862,10 @@ module krill_ofe_tb;
     wait_started(index, 100, "pair after reset in load");
 
     // core reset during processing
-    cycles(4000);
+    cycles(MID_PROCESSING);
     reg_check_bits(ADDR_STATUS, 32'hF, STATUS_PROCESSING, "STATUS before reset in processing");
     reset_and_probe(1'b0, 2, 1'b0, "reset during processing");
-    wait_flow_beat(flow_done, 300, 20000, "pair before reset in output");
+    wait_flow_beat(flow_done, 300, PAIR_WAIT, "pair before reset in output");
 
     // core reset during output
     reset_and_probe(1'b0, -1, 1'b0, "reset during output");
@@ -1679,7 +1875,7 @@ module krill_ofe_tb;
 
     // trst_n alone during processing, with capture, shift and update held
     wait_started(index, 200, "pair before trst_n");
-    cycles(3000);
+    cycles(MID_PROCESSING);
     tdr_control = 20'h1;
     tdr_scan(tdr_control, 1'b0, 1'b0, tdr);
     @(negedge tck);
@@ -1701,19 +1897,19 @@ module krill_ofe_tb;
     reg_check_bits(ADDR_ERRORS, ERROR_MBIST_REFUSED, 32'h0, "ERRORS after trst_n with update held");
     reg_check_bits(ADDR_STATUS, STATUS_MBIST, 32'h0, "STATUS after trst_n with update held");
     done_before = flow_done;
-    wait_flow(done_before + 1, 16000, "pair through trst_n");
+    wait_flow(done_before + 1, PAIR_WAIT, "pair through trst_n");
     check_counters(flow_done - 1, 1'b0, "pair through trst_n");
 
     // both resets together at their minimum, during a load
     index = queue_pair(4);
-    wait_beat(index, 300, 16000, "pair before both resets");
+    wait_beat(index, 300, PAIR_WAIT, "pair before both resets");
     reset_and_probe(1'b0, 5, 1'b1, "both resets together");
     #(tck_period);
     tdr_read(tdr);
     if (tdr !== 20'd0)
       fail($sformatf("TDR after both resets shows %s", tdr_text(tdr)));
     done_before = flow_done;
-    wait_flow(done_before + 1, 16000, "pair after both resets");
+    wait_flow(done_before + 1, PAIR_WAIT, "pair after both resets");
     check_counters(flow_done - 1, 1'b0, "pair after both resets");
     wait_quiet(200);
     reg_check(ADDR_STATUS, 32'h0, "resets end");
@@ -1722,7 +1918,7 @@ module krill_ofe_tb;
     // first edge and the reset lasts four edges only. It comes with the flow
     // output stalled and its buffer full, and no beat may follow it.
     index = queue_pair(6);
-    wait_flow_beat(flow_done, 200, 20000, "pair before the reset in test mode");
+    wait_flow_beat(flow_done, 200, PAIR_WAIT, "pair before the reset in test mode");
     sink_mode = SINK_HOLD;
     cycles(20);
     test_mode = 1'b1;
@@ -1743,15 +1939,35 @@ module krill_ofe_tb;
   localparam int CORE_RESET = 1;
   localparam int TCK_RESET  = 2;
 
-  // One refused run (group 3) with a reset asserted at a set time from the
-  // update edge, and a capture at a set tck edge after that edge. A done
-  // shown at any point must carry the refusal, never a pass.
+  // A pair stopped after a few beats keeps the datapath busy for as long as
+  // the test needs, so that every memory test request meanwhile is refused.
+  task automatic hold_pair(input int pair, input string what);
+    int index;
+    enable_input();
+    index = queue_pair(pair);
+    wait_beat(index, 8, 1000, what);
+    src_pause = 1'b1;
+    held_pair = 1'b1;
+    cycles(4);
+    reg_check_bits(ADDR_STATUS, 32'hF, STATUS_LOADING, {what, ", STATUS"});
+  endtask
+
+  // One refused run (group 3, with a pair held in its load) with a reset
+  // asserted at a set time from the update edge, and a capture at a set tck
+  // edge after that edge. A done shown at any point must carry the refusal,
+  // never a pass.
   task automatic refused_run(input int reset_kind, input real offset_ns, input int capture_edge,
                              input string what, output bit captured_done);
     logic [19:0] tdr;
     logic [19:0] unused;
     logic [31:0] errors_value;
+    logic [31:0] status;
+    longint      duration;
+    bit          reset_before_update;
 
+    if (!held_pair)
+      hold_pair(6, {what, ", held pair"});
+    reset_before_update = reset_kind == CORE_RESET && offset_ns + 4.0 * clk_period < 0.0;
     tdr_control = {17'd0, 2'd3, 1'b1};
     tdr_scan(tdr_control, 1'b0, 1'b0, unused);
     @(negedge tck);
@@ -1814,6 +2030,17 @@ module krill_ofe_tb;
       fail($sformatf("%s: TDR shows %s", what, tdr_text(tdr)));
     if (reset_kind == TCK_RESET && tdr !== 20'd0)
       fail($sformatf("%s: TDR after trst_n shows %s", what, tdr_text(tdr)));
+
+    // A core reset that ends before the update leaves the core idle, so the
+    // request may then start a real test. At any other time nothing starts.
+    reg_read(ADDR_STATUS, status);
+    if (status[2] === 1'b1) begin
+      if (!reset_before_update)
+        fail($sformatf("%s: a memory test started (%s)", what, tdr_text(tdr)));
+      time_group(3, duration, {what, ", test started after the reset"});
+      tdr_wait_done(8, tdr, what);
+      check_mbist_result(tdr, 3, 1'b0, {what, ", test started after the reset"});
+    end
     $display("crossing: %s, capture at edge %0d %s, settled %s", what, capture_edge,
              captured_done ? "done" : "no done", tdr_text(tdr));
     reg_write(ADDR_ERRORS, 32'hF);
@@ -1852,13 +2079,13 @@ module krill_ofe_tb;
   endtask
 
   task automatic test_crossing();
-    int index;
     int done_before;
     int done_edge;
     bit seen_done;
 
     power_up_reset();
     sink_mode = SINK_READY;
+    hold_pair(6, "pair held for the refused runs");
 
     // first tck edge after the update that shows the refusal's done
     done_edge = 0;
@@ -1881,18 +2108,17 @@ module krill_ofe_tb;
     // rst_n across the done synchronizer
     sweep_done_window(CORE_RESET, done_edge, "rst_n");
 
-    index = queue_pair(6);
-    enable_input();
-    done_before = flow_done;
-
-    // trst_n across both synchronizers while a pair is processed
-    wait_started(index, 200, "pair under trst_n sweeps");
+    // trst_n across both synchronizers, one pair held throughout
     for (int k = 0; k <= 5; k++)
       refused_run(TCK_RESET, k * clk_period + 0.3 * clk_period, done_edge,
                   $sformatf("trst_n %0d clk periods from the run update", k), seen_done);
     sweep_done_window(TCK_RESET, done_edge, "trst_n");
-    wait_flow(done_before + 1, 30000, "pair under trst_n sweeps");
-    check_counters(flow_done - 1, 1'b0, "pair under trst_n sweeps");
+
+    // the held pair then completes with the model's flow
+    done_before = flow_done;
+    src_pause   = 1'b0;
+    wait_flow(done_before + 1, PAIR_WAIT, "pair held under the trst_n sweeps");
+    check_counters(flow_done - 1, 1'b0, "pair held under the trst_n sweeps");
     reg_check(ADDR_ERRORS, 32'h0, "crossing end");
     wait_quiet(200);
   endtask
@@ -1920,29 +2146,117 @@ module krill_ofe_tb;
     end
   endtask
 
+  // The run lasts from the first STATUS read that shows MBIST to the first
+  // that no longer does.
+  task automatic check_run_length(input int group, input longint duration, input string what);
+    if (duration < mbist_cycles(group) || duration > mbist_cycles(group) + MBIST_ALLOWANCE)
+      fail($sformatf("%s: group %0d ran for %0d cycles, expected %0d to %0d", what, group, duration,
+                     mbist_cycles(group), mbist_cycles(group) + MBIST_ALLOWANCE));
+  endtask
+
+  // Power window of each group's first run in this simulation: its March
+  // elements, clear of the first and last 16 cycles.
+  bit mbist_window_shown [4];
+
+  task automatic mbist_window(input int group, input longint start, input longint stop);
+    if (mbist_window_shown[group])
+      return;
+    mbist_window_shown[group] = 1'b1;
+    $display("FIGURE mbist%0d_from_ns %0d", group, longint'($ceil(cycle_start_ns(start + 16))));
+    $display("FIGURE mbist%0d_to_ns %0d", group, longint'($floor(cycle_start_ns(stop - 16))));
+  endtask
+
+  task automatic time_group(input int group, output longint duration, input string what);
+    longint start;
+    longint stop;
+    wait_mbist_status(1'b1, 200, start, {what, ", start"});
+    wait_mbist_status(1'b0, mbist_wait(group), stop, {what, ", end"});
+    duration = stop - start;
+    check_run_length(group, duration, what);
+    mbist_window(group, start, stop);
+  endtask
+
   task automatic run_group(input int group, output longint duration);
     logic [19:0] tdr;
-    longint      start;
-    longint      stop;
     tdr_start(group);
-    wait_mbist_status(1'b1, 200, start, $sformatf("group %0d start", group));
-    wait_mbist_status(1'b0, 24000, stop, $sformatf("group %0d end", group));
-    duration = stop - start;
+    time_group(group, duration, $sformatf("group %0d", group));
     tdr_wait_done(8, tdr, $sformatf("group %0d", group));
     check_mbist_result(tdr, group, 1'b0, $sformatf("group %0d from idle", group));
-    $display("mbist: group %0d %s after about %0d cycles", group, tdr[17:3] == 15'd0 ? "passes" : "fails",
+    $display("mbist: group %0d %s after %0d cycles", group, tdr[17:3] == 15'd0 ? "passes" : "fails",
              duration);
+  endtask
+
+  // A request while a pair is in hand is refused at once and touches nothing.
+  task automatic refused_request(input int group, input string what);
+    logic [19:0] tdr;
+    tdr_start(group);
+    tdr_wait_done(8, tdr, what);
+    check_mbist_result(tdr, group, 1'b1, what);
+    $display("mbist: %s shows %s", what, tdr_text(tdr));
+    reg_check(ADDR_ERRORS, ERROR_MBIST_REFUSED, {"ERRORS after ", what});
+    reg_write(ADDR_ERRORS, ERROR_MBIST_REFUSED);
+    reg_check_bits(ADDR_STATUS, STATUS_MBIST, 32'h0, {"STATUS after ", what});
+    tdr_stop();
+  endtask
+
+  // The pair's first beat is offered a set number of cycles after the update
+  // is driven, from before the run bit reaches the core to after the test
+  // has taken the memories. The request is then refused with the pair taken
+  // whole, or group 3 runs in full with the beat held off until it ends. The
+  // pair's flow must equal the model's either way.
+  task automatic race_first_beat(input int pair, input int offset);
+    logic [19:0] tdr;
+    logic [31:0] status;
+    longint      duration;
+    longint      stop;
+    int          index;
+    int          done_before;
+    string       what;
+    what        = $sformatf("first beat %0d cycles after the update is driven", offset);
+    done_before = flow_done;
+    index       = queue_pair_manual(pair, 64'h7FFF_FFFF_FFFF);
+    reg_write(ADDR_ALPHA2, pair_alpha[pair]);
+    enable_input();
+    fork
+      tdr_start(3);
+      begin
+        wait (tap_update === 1'b1);
+        cmd_start_at[index] = cyc + offset;
+      end
+    join
+    tck_wait(8);
+    tdr_read(tdr);
+    reg_read(ADDR_STATUS, status);
+    if (tdr[0] === 1'b1) begin
+      check_mbist_result(tdr, 3, 1'b1, what);
+      reg_check(ADDR_ERRORS, ERROR_MBIST_REFUSED, {"ERRORS after ", what});
+      reg_write(ADDR_ERRORS, ERROR_MBIST_REFUSED);
+      if (!cmd_started[index])
+        fail($sformatf("%s: refused with no beat of the pair taken", what));
+    end else begin
+      if (status[2] !== 1'b1)
+        fail($sformatf("%s: neither refused nor running (%s)", what, tdr_text(tdr)));
+      wait_mbist_status(1'b0, mbist_wait(3), stop, what);
+      tdr_wait_done(8, tdr, what);
+      check_mbist_result(tdr, 3, 1'b0, what);
+      if (cmd_started[index] && cmd_first_cycle[index] <= stop - 2)
+        fail($sformatf("%s: a tile beat was accepted while MBIST owned the memories", what));
+    end
+    $display("mbist: %s shows %s", what, tdr_text(tdr));
+    tdr_stop();
+    wait_flow(done_before + 1, PAIR_WAIT, what);
+    if (flow_done > done_before)
+      check_counters(flow_done - 1, 1'b0, what);
   endtask
 
   task automatic done_window_reset(input int reset_edge, input int capture_edge);
     logic [19:0] tdr;
-    longint      seen;
+    longint      duration;
     string       what;
-    what = $sformatf("reset at tck edge %0d after group 1 ends, capture %0d edges later", reset_edge,
+    what = $sformatf("reset at tck edge %0d after group 3 ends, capture %0d edges later", reset_edge,
                      capture_edge);
-    tdr_start(1);
-    wait_mbist_status(1'b1, 200, seen, "group 1 start");
-    wait_mbist_status(1'b0, 24000, seen, "group 1 end");
+    tdr_start(3);
+    time_group(3, duration, "group 3 before a reset in its done window");
     repeat (reset_edge)
       @(posedge tck);
     #5.0;
@@ -1967,7 +2281,7 @@ module krill_ofe_tb;
       end
     join
     if (tdr[0] === 1'b1)
-      check_mbist_result(tdr, 1, 1'b0, what);
+      check_mbist_result(tdr, 3, 1'b0, what);
     $display("mbist: %s shows %s", what, tdr_text(tdr));
     tck_wait(4);
     tdr_read(tdr);
@@ -1979,8 +2293,8 @@ module krill_ofe_tb;
 
   task automatic test_mbist();
     logic [19:0] tdr;
-    logic [31:0] status;
     longint      duration;
+    longint      start;
     longint      seen;
     int          index;
     int          done_before;
@@ -1993,38 +2307,30 @@ module krill_ofe_tb;
 
     // group 0 from idle, with a pair offered while MBIST owns the memories
     tdr_start(0);
-    wait_mbist_status(1'b1, 200, seen, "group 0 start");
+    wait_mbist_status(1'b1, 200, start, "group 0 start");
     index = queue_pair(0);
     enable_input();
-    wait_mbist_status(1'b0, 24000, seen, "group 0 end");
+    wait_mbist_status(1'b0, mbist_wait(0), seen, "group 0 end");
+    check_run_length(0, seen - start, "group 0 from idle");
+    mbist_window(0, start, seen);
     if (cmd_started[index] && cmd_first_cycle[index] <= seen - 2)
       fail("a tile beat was accepted while MBIST owned the memories");
     tdr_wait_done(8, tdr, "group 0");
     check_mbist_result(tdr, 0, 1'b0, "group 0 from idle");
-    $display("mbist: group 0 from idle shows %s, input held off during the test", tdr_text(tdr));
+    $display("mbist: group 0 from idle shows %s after %0d cycles, input held off during the test",
+             tdr_text(tdr), seen - start);
     tdr_stop();
 
-    // requests during the pair are refused and leave its flow intact
-    wait_started(index, 200, "pair after group 0");
-    cycles(6000);
-    tdr_start(1);
-    tdr_wait_done(8, tdr, "request during processing");
-    check_mbist_result(tdr, 1, 1'b1, "request during processing");
-    $display("mbist: request during processing shows %s", tdr_text(tdr));
-    reg_check(ADDR_ERRORS, ERROR_MBIST_REFUSED, "ERRORS after a refused request");
-    reg_write(ADDR_ERRORS, ERROR_MBIST_REFUSED);
-    reg_check_bits(ADDR_STATUS, STATUS_MBIST, 32'h0, "STATUS after a refused request");
-    tdr_stop();
-    wait_flow_beat(flow_done, 100, 16000, "pair output");
-    tdr_start(2);
-    tdr_wait_done(8, tdr, "request during output");
-    check_mbist_result(tdr, 2, 1'b1, "request during output");
-    $display("mbist: request during output shows %s", tdr_text(tdr));
-    tdr_stop();
-    wait_flow(1, 16000, "pair with refused requests");
+    // requests while the pair loads, is processed and is sent, its flow intact
+    wait_beat(index, 64, 1000, "pair after group 0");
+    refused_request(3, "request during the load");
+    cycles(MID_PROCESSING);
+    refused_request(1, "request during processing");
+    wait_flow_beat(flow_done, 100, PAIR_WAIT, "pair output");
+    refused_request(2, "request during output");
+    wait_flow(1, PAIR_WAIT, "pair with refused requests");
     check_counters(0, 1'b0, "pair with refused requests");
-    reg_check(ADDR_ERRORS, ERROR_MBIST_REFUSED, "ERRORS after the second refused request");
-    reg_write(ADDR_ERRORS, ERROR_MBIST_REFUSED);
+    reg_check(ADDR_ERRORS, 32'h0, "ERRORS after the refused requests");
 
     // group 1 from idle, run then left high across a core reset
     run_group(1, duration);
@@ -2043,7 +2349,7 @@ module krill_ofe_tb;
       if (errors > 0)
         break;
     end
-    wait_flow(done_before + 1, 16000, "pair after reset with run high");
+    wait_flow(done_before + 1, PAIR_WAIT, "pair after reset with run high");
     check_counters(flow_done - 1, 1'b0, "pair after reset with run high");
     tdr_stop();
 
@@ -2051,7 +2357,7 @@ module krill_ofe_tb;
     tdr_stop();
     tdr_set(1'b1, 0);
     wait_mbist_status(1'b1, 200, seen, "group 0 before reset");
-    cycles(2000);
+    cycles(mbist_cycles(0) / 5);
     reset_and_probe(1'b0, -1, 1'b0, "reset during a memory test");
     reg_check_bits(ADDR_STATUS, STATUS_MBIST, 32'h0, "STATUS after a reset during a memory test");
     for (int i = 0; i < 3; i++) begin
@@ -2064,12 +2370,13 @@ module krill_ofe_tb;
     // trst_n during a running group: the group finishes and its done is not shown
     tdr_stop();
     tdr_set(1'b1, 2);
-    wait_mbist_status(1'b1, 200, seen, "group 2 before trst_n");
-    cycles(2000);
+    wait_mbist_status(1'b1, 200, start, "group 2 before trst_n");
+    cycles(mbist_cycles(2) / 5);
     tck_reset(tck_period);
     tdr_control = 20'd0;
     reg_check_bits(ADDR_STATUS, STATUS_MBIST, STATUS_MBIST, "STATUS right after trst_n during a memory test");
-    wait_mbist_status(1'b0, 24000, seen, "group 2 after trst_n");
+    wait_mbist_status(1'b0, mbist_wait(2), seen, "group 2 after trst_n");
+    check_run_length(2, seen - start, "group 2 through trst_n");
     tdr_read(tdr);
     if (tdr !== 20'd0)
       fail($sformatf("TDR after trst_n during a memory test shows %s", tdr_text(tdr)));
@@ -2077,21 +2384,20 @@ module krill_ofe_tb;
     $display("mbist: group 2 finishes after trst_n, TDR shows %s", tdr_text(tdr));
     tck_wait(5);
 
-    // group 3 is refused from idle
-    tdr_start(3);
-    tdr_wait_done(8, tdr, "group 3");
-    check_mbist_result(tdr, 3, 1'b1, "group 3");
-    $display("mbist: group 3 shows %s", tdr_text(tdr));
-    reg_check(ADDR_ERRORS, ERROR_MBIST_REFUSED, "ERRORS after group 3");
-    reg_write(ADDR_ERRORS, ERROR_MBIST_REFUSED);
-    reg_check_bits(ADDR_STATUS, STATUS_MBIST, 32'h0, "STATUS after group 3");
+    // group 3 from idle, the frame-2 banks alone
+    run_group(3, duration);
+    reg_check(ADDR_ERRORS, 32'h0, "ERRORS after group 3");
+    tdr_stop();
+
+    // a request racing the first beat of a pair
+    for (int offset = 5; offset <= 11; offset++)
+      race_first_beat(offset % PAIRS, offset);
+    reg_write(ADDR_CTRL, 32'h0);
 
     // group 2 with TCK stopped for the whole test
-    tdr_stop();
     tdr_set(1'b1, 2);
     tck_enable = 1'b0;
-    wait_mbist_status(1'b1, 200, seen, "group 2 start with TCK stopped");
-    wait_mbist_status(1'b0, 24000, seen, "group 2 end with TCK stopped");
+    time_group(2, duration, "group 2 with TCK stopped");
     cycles(20);
 
     // capture at the third edge after TCK restarts: a done shown then must be the new result
@@ -2116,7 +2422,7 @@ module krill_ofe_tb;
     check_mbist_result(tdr, 2, 1'b0, "group 2 with TCK stopped");
     $display("mbist: group 2 with TCK stopped shows %s", tdr_text(tdr));
 
-    // core reset in the done window of a passing group 1: at the first,
+    // core reset in the done window of a passing group 3: at the first,
     // third or fifth tck edge after the test ends, captured one to three edges later
     for (int reset_edge = 1; reset_edge <= 5; reset_edge += 2)
       for (int capture_edge = 1; capture_edge <= 3; capture_edge++)
@@ -2127,10 +2433,9 @@ module krill_ofe_tb;
     // a macro and each read returns the macro's last output. Every macro of
     // the group must then fail, and no other.
     test_mode = 1'b1;
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < 4; group++) begin
       tdr_start(group);
-      wait_mbist_status(1'b1, 200, seen, $sformatf("group %0d start in test mode", group));
-      wait_mbist_status(1'b0, 24000, seen, $sformatf("group %0d end in test mode", group));
+      time_group(group, duration, $sformatf("group %0d in test mode", group));
       tdr_wait_done(8, tdr, $sformatf("group %0d in test mode", group));
       if (tdr[0] !== 1'b1 || tdr[18] !== 1'b0 || tdr[2:1] !== 2'(group)
           || tdr[17:3] !== group_macros(group))
@@ -2153,10 +2458,13 @@ module krill_ofe_tb;
     prng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (prng_state == 32'h0)
       prng_state = 32'h1;
+
+    // lane count of the design, before anything is driven
+    if (LANES != ofe_pkg::LANES || PAIR_CEILING == 0)
+      fail($sformatf("testbench built for %0d lanes, design has %0d", LANES, ofe_pkg::LANES));
     #0;
-    load_vectors();
-    if (errors > 0)
-      finish_run();
+    if (errors == 0)
+      load_vectors();
 
     fork
       begin
@@ -2166,16 +2474,18 @@ module krill_ofe_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":  test_workload();
-      "stalls":    test_stalls();
-      "registers": test_registers();
-      "framing":   test_framing();
-      "resets":    test_resets();
-      "crossing":  test_crossing();
-      "mbist":     test_mbist();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (errors == 0)
+      case (test_name)
+        "workload":   test_workload();
+        "stalls":     test_stalls();
+        "registers":  test_registers();
+        "framing":    test_framing();
+        "resets":     test_resets();
+        "crossing":   test_crossing();
+        "mbist":      test_mbist();
+        "saturation": test_saturation();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
     finish_run();
   end
 
