@@ -63,7 +63,7 @@ floorplan: synth
 	  $(OPENROAD_RUN) flow/scripts/floorplan.tcl)
 
 place: floorplan
-	$(call run_stage,place,$(BUILD)/floorplan.odb $(SDC_FILE) flow/scripts/place.tcl $(COMMON),\
+	$(call run_stage,place,$(BUILD)/floorplan.odb $(SDC_FILE) flow/scripts/place.tcl flow/krill_ofe/reset.tcl $(COMMON),\
 	  $(BUILD)/place.odb,$(OPENROAD_RUN) flow/scripts/place.tcl)
 
 cts: place
@@ -147,10 +147,14 @@ clean-flow:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off from a clean checkout: every stage to the GDS, the
-# sign-off command, then the project's own checks. Both must pass.
+# sign-off command, the power of the other load windows, then the project's
+# own checks. Each runs even when one before it failed, and all must pass.
 include scripts/checks.mk
 
 .PHONY: signoff
 signoff: final views
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory power-windows || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

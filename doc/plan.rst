@@ -305,8 +305,11 @@ run therefore never shows an earlier pass as the new result.
 
 The outline is a 3:2 rectangle fixed at RTL freeze from 53% starting utilization, counted as standard cells after
 scan replacement plus macros over the core area. The RTL is frozen at the commit that states it in the README, and a
-later RTL change needs a reason from a report, a review or a failing test. The outline is derived below from the
-two-lane RTL's floorplan stage (``make floorplan``), whose standard-cell area after scan replacement is 725,256 um2.
+later RTL change needs a reason from a report, a review or a failing test. The RTL was frozen again at commit
+dc91f33, which sets two lanes, and one change followed it: the sequencer's coefficient selects became the low bits of
+its flow selects, because synthesis had merged the two equal registers and the sign-off RTL comparison then found no
+partner for 638 launch registers that read them (run 19). The outline is derived below from the two-lane RTL's
+floorplan stage (``make floorplan``), whose standard-cell area after scan replacement is 725,256 um2.
 
 .. table:: Outline
 
@@ -377,7 +380,7 @@ soft placement blockages against over-filling.
 No signal crosses a macro vertically, since Metal1 to Metal4 are blocked over it and Metal5 runs across. Every net
 between a channel and the spine, or between two channels, therefore passes a buffer at the channel's mouth, just
 inside the spine and level with the pins it serves: the wire runs along the channel, and the rest of the net in the
-spine. Nets of more than 32 loads (the reset and scan-enable trees) are buffered by place instead.
+spine. Nets of more than 64 loads (the reset and scan-enable trees) are buffered by place instead.
 
 10 Power grid
 =============

@@ -71,8 +71,6 @@ module ofe_seq (
   localparam logic [2:0] FLOW_WARP     = 3'b001;
   localparam logic [2:0] FLOW_RELAX    = 3'b010;
   localparam logic [2:0] FLOW_OUTPUT   = 3'b100;
-  localparam logic [1:0] COEF_COEF     = 2'b01;
-  localparam logic [1:0] COEF_RELAX    = 2'b10;
 
   // front states
   localparam logic [2:0] FRONT_IDLE    = 3'd0;
@@ -274,7 +272,6 @@ module ofe_seq (
     if (!reset_n) begin
       frame_owner <= FRAME_TILE;
       flow_owner  <= 3'b000;
-      coef_owner  <= 2'b00;
     end else begin
       if (front == FRONT_LOAD && front_next == FRONT_PREPARE) begin
         frame_owner <= FRAME_PYRAMID;
@@ -285,25 +282,20 @@ module ofe_seq (
       end
       if (back_next == BACK_PREPARE) begin
         case (kind_next)
-          KIND_WARP: begin
-            flow_owner <= FLOW_WARP;
-            coef_owner <= COEF_COEF;
-          end
-          KIND_SWEEP: begin
-            flow_owner <= FLOW_RELAX;
-            coef_owner <= COEF_RELAX;
-          end
-          default: begin
-            flow_owner <= FLOW_OUTPUT;
-            coef_owner <= 2'b00;
-          end
+          KIND_WARP:  flow_owner <= FLOW_WARP;
+          KIND_SWEEP: flow_owner <= FLOW_RELAX;
+          default:    flow_owner <= FLOW_OUTPUT;
         endcase
       end else if (back_next == BACK_IDLE) begin
         flow_owner <= 3'b000;
-        coef_owner <= 2'b00;
       end
     end
   end
+
+  // The coefficient selects are the low flow select bits, not a copy. A copy
+  // is merged by synthesis under one name, and the RTL comparison then finds
+  // no partner for the other.
+  assign coef_owner = flow_owner[1:0];
 
   // ==========================================================================
   // Tile input and memory test

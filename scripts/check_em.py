@@ -369,25 +369,33 @@ def column_loads(power, geometry, columns):
     return loads
 
 
-def mbist_report(functional_path, mbist_path, geometry):
+def mbist_report(functional_paths, mbist_paths, geometry):
     print()
-    print("MBIST load by macro column")
-    if not mbist_path.is_file():
-        print(f"  not judged: no power run of the MBIST workload ({mbist_path} not found)")
-        return
-    if not functional_path.is_file():
-        print(f"  not judged: no functional power run ({functional_path} not found)")
+    print("MBIST load by macro column, against the larger functional window")
+    missing = [path for path in functional_paths + mbist_paths if not path.is_file()]
+    for path in missing:
+        problems.append(f"MBIST load not judged: power report {path} not found")
+    if not mbist_paths:
+        problems.append("MBIST load not judged: no power report of an MBIST group given")
+    if missing or not mbist_paths:
         return
     columns = macro_columns(geometry)
-    functional = column_loads(read_power(functional_path), geometry, columns)
-    mbist = column_loads(read_power(mbist_path), geometry, columns)
-    print(f"  {'column x (um)':<20} {'func mW':>9} {'mbist mW':>9} {'macros func':>12} {'macros mbist':>13} {'ratio':>7}")
-    for (left, right), (func_total, func_macro), (bist_total, bist_macro) in zip(columns, functional, mbist):
-        ratio = bist_total / func_total if func_total > 0 else float("inf")
-        print(f"  {left:7.1f} to {right:7.1f}   {func_total * 1e3:9.3f} {bist_total * 1e3:9.3f} "
-              f"{func_macro * 1e3:12.3f} {bist_macro * 1e3:13.3f} {ratio:7.3f}")
-        if ratio > LOAD_SCALE:
-            problems.append(f"MBIST column {left:.0f}-{right:.0f} um draws {ratio:.2f} times its functional peak")
+    functional = [column_loads(read_power(path), geometry, columns) for path in functional_paths]
+    peak = [max(window[index][0] for window in functional) for index in range(len(columns))]
+    print(f"  {'window':<22} " + " ".join(f"{f'{left:.0f}-{right:.0f} um':>16}" for left, right in columns))
+    for path, loads in zip(functional_paths, functional):
+        print(f"  {path.parent.parent.name:<22} " + " ".join(f"{total * 1e3:13.3f} mW" for total, _ in loads))
+    for path in mbist_paths:
+        loads = column_loads(read_power(path), geometry, columns)
+        cells = []
+        for index, (total, _) in enumerate(loads):
+            ratio = total / peak[index] if peak[index] > 0 else float("inf")
+            cells.append(f"{total * 1e3:8.3f} ({ratio:4.2f})")
+            if ratio > 1.0:
+                left, right = columns[index]
+                problems.append(f"{path.parent.parent.name}: column {left:.0f}-{right:.0f} um draws {ratio:.2f} "
+                                "times its functional peak")
+        print(f"  {path.parent.parent.name:<22} " + " ".join(f"{cell:>16}" for cell in cells))
 
 
 # ----------------------------------------------------------------------------
@@ -398,8 +406,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default="build/krill_ofe/final.odb")
     parser.add_argument("--ir", default="build/signoff/krill_ofe/ir", help="sign-off ir folder with NET.current.csv")
-    parser.add_argument("--power", default="build/signoff/krill_ofe/power/instances.tsv")
-    parser.add_argument("--mbist-power", default="build/signoff/krill_ofe_mbist/power/instances.tsv")
+    parser.add_argument("--power", nargs="+", default=["build/signoff/krill_ofe/power/instances.tsv"],
+                        help="instance power of each functional window")
+    parser.add_argument("--mbist-power", nargs="*", default=[], help="instance power of each MBIST group's window")
     parser.add_argument("--lef", default=str(TECH_LEF))
     parser.add_argument("--work", default="/var/cache/krill-ofe/work/checks/em")
     options = parser.parse_args()
@@ -453,7 +462,7 @@ def main():
         if cell_rows:
             print(f"  {net:<6} {'cells':<10} {'':>7}  {cell_rows} links from a rail to a cell pin, not judged")
 
-    mbist_report(Path(options.power), Path(options.mbist_power), geometry)
+    mbist_report([Path(path) for path in options.power], [Path(path) for path in options.mbist_power], geometry)
 
     print()
     for problem in problems:

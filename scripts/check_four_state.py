@@ -12,7 +12,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-OUTPUTS = ["s_tile_tready", "m_flow_tvalid", "m_flow_tlast", "reg_ack", "tap_tdo", "scan_out"]
+OUTPUTS = ["s_tile_tready", "m_flow_tvalid", "m_flow_tlast", "reg_ack", "tap_tdo",
+           "scan_out/reset", "scan_out/shift"]
+RTL_SHIFT_CYCLES = 64
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = KIT / "sg13g2_stdcell" / "verilog"
 SRAM_MODELS = KIT / "sg13g2_sram" / "verilog"
@@ -60,7 +62,15 @@ def sram_models(macros):
 # One simulation
 # ----------------------------------------------------------------------------
 
-def simulate(label, design_files, library_files, work, timeout):
+# Every scan flop of the netlist, an upper bound on the longest chain
+def scan_flops(netlist):
+    count = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read_text(), re.M))
+    if count == 0:
+        fail(f"no scan flop found in {netlist}")
+    return count
+
+
+def simulate(label, design_files, library_files, work, timeout, shift_cycles):
     work.mkdir(parents=True, exist_ok=True)
     binary = work / f"{label}.vvp"
     log = work / f"{label}.log"
@@ -79,7 +89,8 @@ def simulate(label, design_files, library_files, work, timeout):
         return [f"{label}: compilation failed: " + " | ".join(errors[:5])]
 
     try:
-        run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=timeout)
+        run = subprocess.run(["vvp", "-n", str(binary), f"+shift_cycles={shift_cycles}"],
+                             capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return [f"{label}: simulation timed out after {timeout} s"]
     log.write_text(run.stdout + run.stderr)
@@ -98,7 +109,7 @@ def simulate(label, design_files, library_files, work, timeout):
                 problems.append(f"{label}: unparsed line: {line}")
                 continue
             checked[match[1]] = (int(match[2]), int(match[3]))
-        elif line.startswith("ACTIVITY "):
+        elif line.startswith("ACTIVITY ") or line.startswith("SHIFT_CYCLES "):
             print(f"  {label}: {line}")
         elif line.startswith("TIMEOUT"):
             problems.append(f"{label}: testbench time-out ({line})")
@@ -150,13 +161,14 @@ def main():
         fail(f"RTL files missing: {', '.join(missing) or 'none listed'}")
 
     library = cell_models(work) + sram_models(design.get("macros", []))
-    problems = simulate("rtl", rtl, library, work / "rtl", options.timeout)
+    problems = simulate("rtl", rtl, library, work / "rtl", options.timeout, RTL_SHIFT_CYCLES)
 
     netlist = Path(options.netlist)
     if options.rtl_only:
         print("  netlist: not simulated (--rtl-only)")
     elif netlist.is_file():
-        problems += simulate("netlist", [netlist], library, work / "netlist", options.timeout)
+        problems += simulate("netlist", [netlist], library, work / "netlist", options.timeout,
+                             scan_flops(netlist))
     elif options.require_netlist:
         problems.append(f"netlist {netlist} not found")
     else:
@@ -166,7 +178,7 @@ def main():
         print(f"FAIL: {problem}")
     if problems:
         sys.exit(1)
-    print("PASS: no control output unknown after reset")
+    print("PASS: no control output unknown after reset, and scan_out known in reset and shift")
 
 
 if __name__ == "__main__":

@@ -10,12 +10,13 @@ CHECK_ODB       ?= build/krill_ofe/final.odb
 CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
 CHECK_NETLIST   ?= build/krill_ofe/final.v
 SIGNOFF_OUT     ?= build/signoff/krill_ofe
-MBIST_POWER     ?= build/signoff/krill_ofe_mbist/power/instances.tsv
+FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_warp/power/instances.tsv
+MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/krill_ofe_mbist$(group)/power/instances.tsv)
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS)
+.PHONY: own-checks own-checks-faults power-windows $(OWN_CHECKS) $(OWN_FAULTS)
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -51,7 +52,7 @@ check-insertion:
 
 check-em:
 	$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(SIGNOFF_OUT)/ir \
-	  --power $(SIGNOFF_OUT)/power/instances.tsv --mbist-power $(MBIST_POWER) --work $(CHECKS_WORK)/em
+	  --power $(FUNC_POWER) --mbist-power $(MBIST_POWER) --work $(CHECKS_WORK)/em
 
 check-ir:
 	$(CHECKS_PYTHON) scripts/check_ir.py --report $(SIGNOFF_OUT)/report.json --odb $(CHECK_ODB)
@@ -61,6 +62,13 @@ check-scan-shift:
 
 check-four-state:
 	$(CHECKS_PYTHON) scripts/check_four_state.py --root . --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/four_state
+
+# Power of the final database in the warp window and in each MBIST group's
+# window, for the supply checks
+power-windows:
+	signoff run signoff/krill_ofe_power.toml --only power -D window=warp
+	$(foreach group,0 1 2 3,signoff run signoff/krill_ofe_power.toml --only power -D window=mbist$(group) \
+	  -D mode=mbist -D workload=test=mbist -D from=mbist$(group)_from_ns -D to=mbist$(group)_to_ns &&) true
 
 # The routed database is measured too once it exists.
 check-outline:
@@ -133,6 +141,9 @@ check-four-state-fault:
 	patch -s -d $(FAULT_WORK)/four_state/copy -p1 < tests/faults/four_state_no_reset.patch
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FAULT_WORK)/four_state/copy --rtl-only \
 	  --work $(FAULT_WORK)/four_state/work,$(FAULT_WORK)/four_state/check.log,FAIL: rtl: .* unknown in)
+	$(CHECKS_PYTHON) tests/faults/four_state_scan_in_open.py $(CHECK_NETLIST) $(FAULT_WORK)/four_state/scan_in_open.v
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_four_state.py --root . --netlist $(FAULT_WORK)/four_state/scan_in_open.v \
+	  --work $(FAULT_WORK)/four_state/scan_in_open,$(FAULT_WORK)/four_state/scan_in_open.log,FAIL: netlist: scan_out/shift unknown in)
 
 check-outline-fault:
 	@mkdir -p $(FAULT_WORK)/outline

@@ -11,7 +11,7 @@ module four_state_tb;
   localparam real TCK_PERIOD   = 100.0;
   localparam int  RESET_CYCLES = 4;
   localparam int  RUN_CYCLES   = 400;
-  localparam int  OUTPUTS      = 6;
+  localparam int  OUTPUTS      = 7;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -92,11 +92,19 @@ module four_state_tb;
   // Every output is sampled at each falling clk edge from the first one after
   // both resets are asserted. The ports must already be defined in reset,
   // because every output is a flop with an asynchronous reset.
-  string names [OUTPUTS] = '{"s_tile_tready", "m_flow_tvalid", "m_flow_tlast", "reg_ack", "tap_tdo", "scan_out"};
+  //
+  // In functional mode scan_out shows the last flop of each chain, which can be
+  // a data register, so it is sampled there only while rst_n is low. After
+  // the functional run it is sampled again in a shift from reset.
+  string names [OUTPUTS] = '{"s_tile_tready", "m_flow_tvalid", "m_flow_tlast", "reg_ack", "tap_tdo",
+                             "scan_out/reset", "scan_out/shift"};
   int    samples [OUTPUTS];
   int    unknown [OUTPUTS];
   logic  [OUTPUTS-1:0] value_unknown;
+  logic  [OUTPUTS-1:0] active;
   bit    sampling = 1'b0;
+  bit    shifting = 1'b0;
+  int    shift_cycles = 64;
   int    reg_acks = 0;
   int    tile_beats = 0;
 
@@ -106,14 +114,19 @@ module four_state_tb;
   assign value_unknown[3] = (reg_ack       !== 1'b0) && (reg_ack       !== 1'b1);
   assign value_unknown[4] = (tap_tdo       !== 1'b0) && (tap_tdo       !== 1'b1);
   assign value_unknown[5] = ((^scan_out) !== 1'b0) && ((^scan_out) !== 1'b1);
+  assign value_unknown[6] = value_unknown[5];
+
+  assign active[4:0] = {5{sampling}};
+  assign active[5]   = sampling && (rst_n === 1'b0);
+  assign active[6]   = shifting;
 
   always @(negedge clk) begin
-    if (sampling) begin
-      for (int i = 0; i < OUTPUTS; i++) begin
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (active[i]) begin
         samples[i]++;
         if (value_unknown[i]) begin
           if (unknown[i] == 0) begin
-            $display("UNKNOWN %s at %0.3f ns", names[i], $realtime);
+            $display("UNKNOWN %s at %0.3f ns (scan_out %b)", names[i], $realtime, scan_out);
           end
           unknown[i]++;
         end
@@ -176,6 +189,21 @@ module four_state_tb;
     s_tile_tlast  = 1'b0;
   endtask
 
+  // Chains reset, then shifted with zeros for at least the longest chain, so
+  // every chain flop's reset value passes scan_out.
+  task automatic shift_from_reset();
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    scan_in   = 8'h0;
+    rst_n     = 1'b0;
+    shifting  = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (shift_cycles) @(negedge clk);
+    shifting = 1'b0;
+  endtask
+
   task automatic tdr_read();
     @(negedge tck);
     tap_sel     = 1'b1;
@@ -189,6 +217,10 @@ module four_state_tb;
   endtask
 
   initial begin
+    if ($value$plusargs("shift_cycles=%d", shift_cycles)) begin
+      $display("SHIFT_CYCLES %0d", shift_cycles);
+    end
+
     // unknown start state, then both resets at their minimum length
     repeat (2) @(posedge clk);
     @(negedge clk);
@@ -221,6 +253,8 @@ module four_state_tb;
     join
 
     sampling = 1'b0;
+    shift_from_reset();
+
     for (int i = 0; i < OUTPUTS; i++) begin
       $display("CHECKED %s samples=%0d unknown=%0d", names[i], samples[i], unknown[i]);
     end

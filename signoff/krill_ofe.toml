@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ============================================================================
 
-include  = "signoff/krill_ofe.limits.toml"
+include  = ["signoff/krill_ofe.limits.toml", "signoff/krill_ofe_feeds.toml"]
 design   = "design.json"
 patience = 2
 
@@ -122,6 +122,23 @@ from   = ["u_memories.u_mbist.fail*", "u_memories.u_mbist.tested_group*",
 reason = "the result is held from the end of a test until the next start and copied on the rising edge of the synchronized done"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address, the registers lie at multiples of 4 and bits 1 and 0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 11 (ALPHA2 [11:0]), and bits 31 to 12 of a write are dropped"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -136,18 +153,12 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 # ----------------------------------------------------------------------------
 
 # The window is the finest level's last four sweeps, which the testbench
-# prints. The chip's TopMetal2 straps feed the block at five TopMetal1 pins a
-# rail near mid-height, and the sources are the centres of those pins as the
-# floorplan places them. They must be read again whenever the grid moves.
+# prints. The feed points are in krill_ofe_feeds.toml.
 [power]
 mode        = "func"
 workload    = "test=workload"
 from_ns     = "peak_from_ns"
 to_ns       = "peak_to_ns"
-sources.VDD = [["TopMetal1",  251.12, 835.26], ["TopMetal1",  704.72, 835.26], ["TopMetal1", 1233.92, 835.26],
-               ["TopMetal1", 1687.52, 835.26], ["TopMetal1", 2216.72, 835.26]]
-sources.VSS = [["TopMetal1",  213.32, 805.26], ["TopMetal1",  742.52, 805.26], ["TopMetal1", 1196.12, 805.26],
-               ["TopMetal1", 1725.32, 805.26], ["TopMetal1", 2178.92, 805.26]]
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# krill_ofe clock trunk, branches, macro taps and leaf tree
+# krill_ofe clock trunks, branches, taps and leaf trees
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -41,6 +41,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # Registers go to the channel or spine quarter that holds them. Macro clock
 # pins go to a tap of their own in their channel, and the clock gates to a
 # tap for each half from the centre, so that the gated trees start high.
+# Registers in the spine on the paths of an interface's ports go to a tap of
+# their own for the interface, so that their clock can be set to the mean
+# arrival that the port budgets count from.
 proc nearest_channel {side y} {
   global channels
   set best ""
@@ -63,6 +66,57 @@ proc input_pins {net_name} {
   return [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
 }
 
+# Registers reached from each interface's ports through logic alone
+proc port_registers {} {
+  global port_interfaces
+  set found [dict create]
+  foreach {interface patterns} $port_interfaces {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set matched 1
+        }
+      }
+      if {!$matched || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set forward [expr {[$bterm getIoType] eq "INPUT"}]
+      set seen [dict create]
+      set pending [list [$bterm getNet]]
+      while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[[$inst getMaster] isSequential]} {
+            if {![dict exists $found $inst]} {
+              dict set found $inst $interface
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_register_interface [port_registers]
 set branch_loads [dict create]
 foreach pin [input_pins [[$clock_bterm getNet] getName]] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -82,6 +136,8 @@ foreach pin [input_pins [[$clock_bterm getNet] getName]] {
     set branch [nearest_channel W $y]
   } elseif {$x > $east_x1} {
     set branch [nearest_channel E $y]
+  } elseif {[dict exists $port_register_interface $inst]} {
+    set branch port_[dict get $port_register_interface $inst]
   } else {
     set branch [expr {$y >= $centre_y ? "N" : "S"}][expr {$x < $centre_x ? "W" : "E"}]
   }
@@ -156,6 +212,13 @@ foreach channel [dict keys $channels] {
     lappend east_branches $channel macro_$channel
   }
 }
+set port_branches {}
+foreach {interface patterns} $port_interfaces {
+  if {[dict exists $branch_loads port_$interface]} {
+    lappend port_branches port_$interface
+  }
+}
+lappend west_branches {*}$port_branches
 
 set hub_net [dict create]
 dict set hub_net W [place_clock_buffer $centre_net [loads_of $west_branches] $cts_root_buffer \
@@ -219,6 +282,44 @@ foreach channel [dict keys $channels] {
   set pin_x [expr {$pin_x / [llength $pins]}]
   lappend macro_nets [place_clock_buffer $hub $pins $cts_macro_buffer clock_macro_$channel \
     $pin_x $mid_y]
+}
+
+# ----------------------------------------------------------------------------
+# Port taps
+# ----------------------------------------------------------------------------
+# The centre net already drives eight buffers, the fanout limit, so the port
+# hub hangs on the west hub's net. Its taps then start as deep as the channel
+# taps, and each is delayed to the mean arrival once the leaf tree is built.
+proc pin_points {pins} {
+  set points {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend points [list $pin [to_um $x] [to_um $y]]
+  }
+  return $points
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1] / [llength $points]}]
+    set y [expr {$y + [lindex $point 2] / [llength $points]}]
+  }
+  return [list $x $y]
+}
+
+set port_tap_nets [dict create]
+if {[llength $port_branches] > 0} {
+  set pins [loads_of $port_branches]
+  set port_hub [place_clock_buffer [dict get $hub_net W] $pins $cts_root_buffer clock_port_hub \
+    {*}[centre_of [pin_points $pins]]]
+  lappend hub_nets $port_hub
+  foreach branch $port_branches {
+    set pins [loads_of $branch]
+    dict set port_tap_nets $branch [place_clock_buffer $port_hub $pins $cts_tap_buffer clock_$branch \
+      {*}[centre_of [pin_points $pins]]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -298,6 +399,17 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Test clock
+# ----------------------------------------------------------------------------
+# A root buffer at the tck pin takes the TDR's registers, and the tree
+# builder adds the leaf buffers below it.
+set test_bterm [$block findBTerm $test_clock_port]
+lassign [box_center_um [[lindex [$test_bterm getBPins] 0] getBBox]] test_x -
+set test_net [[$test_bterm getNet] getName]
+set test_root_net [place_clock_buffer $test_net [input_pins $test_net] $cts_root_buffer \
+  clock_${test_clock_port}_root $test_x $top_y]
+
+# ----------------------------------------------------------------------------
 # Leaf tree
 # ----------------------------------------------------------------------------
 # The tree builder works only below the taps and on the gated clocks, so the
@@ -317,12 +429,186 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $bist_tap_nets] \
+clock_tree_synthesis -clk_nets [concat $tap_nets [dict values $port_tap_nets] $gated_nets \
+  $bist_tap_nets $test_root_net] \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Channel taps at the mouths
+# ----------------------------------------------------------------------------
+# The tree builder leaves the channel taps near the middle of their sinks.
+# A hub net whose loads sit in the middles of several channels then runs
+# straight across the macros between them, where no vertical track exists,
+# and global routing overflowed there (run 23). Every register and macro tap
+# of a channel goes back to the channel's mouth, so that each hub stays in
+# the spine and each tap's own wire runs along its channel.
+set mouth_inset 3.0
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(bist[0-9]_)?(tap|macro)_([WE][0-9])[0-9]*$} [$inst getName] - - - channel]} {
+    continue
+  }
+  lassign [dict get $channels $channel] llx lly urx ury
+  set width [to_um [[$inst getMaster] getWidth]]
+  if {[string match W* $channel]} {
+    set x [expr {$urx - $mouth_inset - $width}]
+  } else {
+    set x [expr {$llx + $mouth_inset}]
+  }
+  $inst setLocation [to_dbu $x] [to_dbu [expr {($lly + $ury) / 2.0}]]
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Fanout limit
+# ----------------------------------------------------------------------------
+# Where the branches of an H-tree are shorter than the buffer distance, the
+# builder leaves its branch points unbuffered and the first buffer drives
+# every buffer of the last level (32 in channel W3). Each clock net over the
+# limit is cut by place into groups of equal size, each behind a buffer at
+# its middle. A shorter buffer distance also buffers the branch points, but
+# took the gated trees past the insertion limit.
+proc cut_by_place {points parts} {
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round([llength $points] * double($first) / $parts))}]
+  return [concat [cut_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                 [cut_by_place [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+proc split_clock_net {net_name name} {
+  global clock_fanout_max cts_buffers
+  set points [pin_points [input_pins $net_name]]
+  set count [llength $points]
+  if {$count <= $clock_fanout_max} {
+    return 0
+  }
+  set capacity 1
+  while {$capacity * $clock_fanout_max < $count} {
+    set capacity [expr {$capacity * $clock_fanout_max}]
+  }
+  set index 0
+  foreach group [cut_by_place $points [expr {($count + $capacity - 1) / $capacity}]] {
+    set net [place_clock_buffer $net_name [lmap point $group {lindex $point 0}] \
+      [lindex $cts_buffers end] ${name}_$index {*}[centre_of $group]]
+    split_clock_net $net ${name}_$index
+    incr index
+  }
+  return 1
+}
+
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr split_count [split_clock_net [$net getName] clock_split_$split_count]
+  }
+}
+puts "clock nets split for fanout: $split_count"
+
+# ----------------------------------------------------------------------------
+# Port registers at the mean arrival
+# ----------------------------------------------------------------------------
+# Buffers go ahead of each interface's tap, one a round, until the mean
+# arrival of its registers at the slow corner is within the tolerance of the
+# mean over all registers. The first round's arrivals show how far each
+# interface was off. Port registers behind a clock gate or in a channel keep
+# their branch (scan chain ends among them), and one that is early by more
+# than the window gets buffers ahead of its own clock pin.
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [mean_of $arrivals]
+}
+
+proc driver_of {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net $net_name has no driver"
+}
+
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+
+set tap_pins [dict create]
+foreach pin [loads_of $port_branches] {
+  dict set tap_pins [get_full_name $pin] 1
+}
+set stray_pins {}
+foreach pin $register_pins {
+  if {[dict exists $port_register_interface [[sta::sta_to_db_pin $pin] getInst]] &&
+      ![dict exists $tap_pins [get_full_name $pin]]} {
+    lappend stray_pins $pin
+  }
+}
+
+set_propagated_clock [all_clocks]
+set port_delay_count [dict create]
+for {set round 0} {$round <= $port_delay_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set target [mean_arrival $register_pins]
+  set delayed 0
+  dict for {branch tap_net} $port_tap_nets {
+    set arrival [mean_arrival [loads_of $branch]]
+    puts [format "round %d %-16s %7.3f ns against %7.3f ns" $round $branch $arrival $target]
+    if {$target - $arrival <= $port_tolerance_ns || $round == $port_delay_rounds} {
+      continue
+    }
+    set tap [driver_of $tap_net]
+    set tap_input [get_pins -of_objects [get_cells [$tap getName]] -filter "direction == input"]
+    lassign [box_center_um [$tap getBBox]] x y
+    place_clock_buffer [get_name [get_nets -of_objects $tap_input]] $tap_input \
+      $port_delay_buffer clock_${branch}_delay $x $y
+    dict incr port_delay_count $branch
+    incr delayed
+  }
+  foreach pin $stray_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq "" || $target - $arrival <= $port_window_ns || $round == $port_delay_rounds} {
+      continue
+    }
+    lassign [lindex [pin_points [list $pin]] 0] - x y
+    place_clock_buffer [get_name [get_nets -of_objects $pin]] $pin $port_delay_buffer \
+      clock_port_pin_delay $x $y
+    dict incr port_delay_count [get_full_name $pin]
+    incr delayed
+  }
+  if {$delayed == 0} {
+    break
+  }
+}
+dict for {branch count} $port_delay_count {
+  puts "port delay $branch: $count buffers"
+}
+foreach pin $stray_pins {
+  set arrival [clock_arrival $pin]
+  if {$arrival ne "" && abs($arrival - $target) > $port_window_ns} {
+    puts [format "port register %s at %.3f ns, %.3f ns from the mean" [get_full_name $pin] $arrival \
+      [expr {$arrival - $target}]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Wire rules above the leaves

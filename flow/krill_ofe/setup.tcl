@@ -66,7 +66,7 @@ set corner_halo          2.5
 set mouth_buffer_cell    sg13g2_buf_4
 set mouth_buffer_inset   15.0
 set macro_pin_reach      5.0
-set mouth_fanout_max     32
+set mouth_fanout_max     64
 
 # Signal pins
 set pin_layer_vertical   Metal2
@@ -125,6 +125,16 @@ set place_density        0.62
 set place_timing_driven  0
 set place_routability    1
 set wrapper_logic_depth  8
+set wrapper_logic_reach  0.15
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+set reset_stage_pattern  {u_reset_sync.stage2*}
+set reset_root_buffer    sg13g2_buf_16
+set reset_branch_buffer  sg13g2_buf_8
+set reset_leaf_buffer    sg13g2_buf_4
+set reset_fanout_max     8
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -141,6 +151,15 @@ set cts_cluster_diameter 80
 set cts_buffer_distance  250
 set macro_clock_lead_ns  0.5
 set insertion_limit_ns   3.0
+set clock_fanout_max     8
+set test_clock_port      tck
+
+# Registers on the paths of these ports are delayed to the mean arrival
+set port_interfaces      {tile s_tile_* flow m_flow_* register reg_* scan {scan_in* scan_out*}}
+set port_delay_buffer    sg13g2_buf_4
+set port_delay_rounds    8
+set port_tolerance_ns    0.05
+set port_window_ns       0.3
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -25,6 +25,13 @@ estimate_parasitics -placement
 report_clock_tree cts_before_repair
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+# The core reset tree was held from repair through placement only. From here
+# hold repair may pad it for removal, and antenna repair may reach its nets.
+unset_dont_touch [get_nets reset_*]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_setup
@@ -42,3 +49,4 @@ save_stage cts
 report_summary cts
 report_unit_paths cts
 report_clock_tree cts
+report_clock_skew > $report_dir/cts.skew

@@ -109,9 +109,11 @@ foreach channel [dict keys $channel_wrappers] {
 # ----------------------------------------------------------------------------
 # Synthesis names only the wrappers' registers, so the logic between them
 # (the BIST checkers' parity and fail logic, run 19's worst paths) stayed in
-# the spine, a channel's length from its registers. A cell whose every input
-# is driven from one channel goes to that channel, at the mean place of its
-# drivers, in order from the registers outward.
+# the spine, a channel's length from its registers. A cell whose inputs all
+# come from one channel and whose loads all stay in it goes to that channel,
+# at the mean place of its drivers. Logic that also feeds the spine, such as
+# the read-data select of a bank pair, stays where the placer put it: moved
+# to the channel centre it overflowed the channels' horizontal tracks.
 set channel_of [dict create]
 foreach channel [dict keys $channel_wrappers] {
   foreach macro [dict get $channel_wrappers $channel] {
@@ -124,63 +126,197 @@ foreach channel [dict keys $channel_wrappers] {
   }
 }
 
-set logic_moved [dict create]
+proc signal_nets {inst direction} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Cells driven from one channel only, found outward from its registers
+set candidates [dict create]
 for {set pass 0} {$pass < $wrapper_logic_depth} {incr pass} {
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $channel_of $name] || [[$inst getMaster] isBlock] ||
-        [[$inst getMaster] isSequential]} {
+    if {[dict exists $channel_of $name] || [dict exists $candidates $name] ||
+        [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
       continue
     }
     set tag ""
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {[$net getSigType] ne "SIGNAL"} {
-        set tag ""
-        break
-      }
+    foreach net [signal_nets $inst in] {
       set driver ""
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-          set driver [$other getInst]
+          set driver [[$other getInst] getName]
         }
       }
-      if {$driver eq "" || ![dict exists $channel_of [$driver getName]]} {
+      if {[dict exists $channel_of $driver]} {
+        set driver_channel [dict get $channel_of $driver]
+      } elseif {[dict exists $candidates $driver]} {
+        set driver_channel [dict get $candidates $driver]
+      } else {
         set tag ""
         break
       }
-      set driver_channel [dict get $channel_of [$driver getName]]
       if {$tag ne "" && $tag ne $driver_channel} {
         set tag ""
         break
       }
       set tag $driver_channel
-      lassign [$driver getLocation] x y
-      lappend xs $x
-      lappend ys $y
     }
-    if {$tag eq ""} {
+    if {$tag ne ""} {
+      dict set candidates $name $tag
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+
+# Cells whose loads all stay in one channel, found inward from its registers
+set feeding [dict create]
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $channel_of $name] || [dict exists $feeding $name] ||
+        [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set tag ""
+    set outputs [signal_nets $inst out]
+    foreach net $outputs {
+      if {[llength [$net getBTerms]] > 0} {
+        set tag ""
+        break
+      }
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} {
+          continue
+        }
+        set load [[$other getInst] getName]
+        if {[dict exists $channel_of $load]} {
+          set load_channel [dict get $channel_of $load]
+        } elseif {[dict exists $feeding $load]} {
+          set load_channel [dict get $feeding $load]
+        } else {
+          set tag ""
+          break
+        }
+        if {$tag ne "" && $tag ne $load_channel} {
+          set tag ""
+          break
+        }
+        set tag $load_channel
+      }
+      if {$tag eq ""} {
+        break
+      }
+    }
+    if {$tag ne "" && [llength $outputs] > 0} {
+      dict set feeding $name $tag
+      incr added
+    }
+  }
+}
+
+# The channel's own logic: driven from it and feeding only it, then the
+# gates that join it with control or data from the spine
+set own [dict create]
+dict for {name tag} $candidates {
+  if {[dict exists $feeding $name] && [dict get $feeding $name] eq $tag} {
+    dict set own $name $tag
+  }
+}
+set added 1
+while {$added} {
+  set added 0
+  dict for {name tag} $feeding {
+    if {[dict exists $own $name]} {
+      continue
+    }
+    foreach net [signal_nets [$block findInst $name] in] {
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          continue
+        }
+        set driver [[$other getInst] getName]
+        if {([dict exists $own $driver] && [dict get $own $driver] eq $tag) ||
+            ([dict exists $channel_of $driver] && [dict get $channel_of $driver] eq $tag)} {
+          dict set own $name $tag
+          incr added
+        }
+      }
+    }
+  }
+}
+
+# Placed at the mean place of the neighbours already in the channel, drawn
+# toward the mouth: at the mean place itself, the checkers' trees gathered
+# 64 wires at the middle of each east channel, where the address and
+# control pins already crowd it, and global routing overflowed there.
+set logic_moved [dict create]
+set waiting $own
+while {[dict size $waiting] > 0} {
+  set placed 0
+  foreach name [dict keys $waiting] {
+    set inst [$block findInst $name]
+    set tag [dict get $waiting $name]
+    set xs {}
+    set ys {}
+    foreach net [concat [signal_nets $inst in] [signal_nets $inst out]] {
+      foreach other [$net getITerms] {
+        set neighbour [[$other getInst] getName]
+        if {$neighbour eq $name || [dict exists $waiting $neighbour]} {
+          continue
+        }
+        if {[dict exists $channel_of $neighbour] || [dict exists $own $neighbour]} {
+          lassign [[$other getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
       continue
     }
     lassign [dict get $channels $tag] llx lly urx ury
     set master [$inst getMaster]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {[string match W* $tag]} {
+      set mouth [to_dbu [expr {$urx - $inset}]]
+    } else {
+      set mouth [to_dbu [expr {$llx + $inset}]]
+    }
+    set x [expr {round($mouth + ($x - $mouth) * $wrapper_logic_reach)}]
     set x [expr {min(max($x, [to_dbu [expr {$llx + $inset}]]), [to_dbu [expr {$urx - $inset}]] - [$master getWidth])}]
     set y [expr {min(max($y, [to_dbu [expr {$lly + $inset}]]), [to_dbu [expr {$ury - $inset}]] - [$master getHeight])}]
     $inst setLocation $x $y
-    dict set channel_of $name $tag
     dict incr logic_moved $tag
-    incr added
+    dict unset waiting $name
+    incr placed
   }
-  if {$added == 0} {
-    break
+  if {$placed == 0} {
+    error "wrapper logic: [dict size $waiting] cells have no placed neighbour"
   }
 }
 dict for {channel count} $logic_moved {
@@ -201,6 +337,7 @@ buffer_ports -outputs
 # Channel crossings
 # ----------------------------------------------------------------------------
 buffer_channel_crossings
+source flow/krill_ofe/reset.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
