@@ -190,8 +190,8 @@ set centre_net $net
 # Branches
 # ----------------------------------------------------------------------------
 # From the centre: a hub at each column's spine edge and a tap in each spine
-# quarter. Each hub feeds a register tap at the mouth of each of its channels
-# and a macro tap at the middle of the channel's macro clock pins.
+# quarter. Each hub feeds a register tap and a macro tap at the mouth of each
+# of its channels.
 proc loads_of {branches} {
   global branch_loads
   set loads {}

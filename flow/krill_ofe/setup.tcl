@@ -172,7 +172,9 @@ set rebuffer_chain_min   4
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-set layer_adjustment     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Channel E1 carries the flow stream to its pins besides the banks' buses, and
+# its horizontal tracks ran out at Metal3 0.50 and Metal5 0.15 (run 24).
+set layer_adjustment     {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.10}
 set grt_iterations       50
 set antenna_margin       20
 

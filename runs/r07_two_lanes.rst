@@ -1,0 +1,90 @@
+===============================================
+Runs 21 to 24: two lanes and the east channels
+===============================================
+
+1 Two lanes
+===========
+
+Run 21 (commit dc91f33) is the first flow run with ``LANES = 2``, on the outline derived again at 53% in the
+specification, section 9. Its counts are given below against four lanes.
+
+.. table:: Counts of the two-lane flow
+
+   ==============================  ===========  ===========
+   Figure                          Run 16 (4)   Run 21 (2)
+   ==============================  ===========  ===========
+   Logic cells at synthesis        48,983       38,455
+   Cell area after scan            867,898 um2  725,256 um2
+   Placed instances                58,979       47,321
+   Utilization after placement     55.0%        54.9%
+   Setup WNS after placement       -0.161 ns    -0.069 ns
+   ==============================  ===========  ===========
+
+2 Rebuffer chains
+=================
+
+The clock-tree stage of run 21 ended at -1.210 ns on ``u_seq.back_cycles``, a 32-bit saturating counter, after its
+first repair pass had reached -0.129 ns. The flow then removed every rebuffer cell that drove a single rebuffer
+cell, which undid that repair:
+
+::
+
+   final |       5 |     126 |      217 |      0 |    71 |    +0.1% |   -0.129 | ... | u_flow_out.m_flow_tdata\[35\]
+   final |       2 |      69 |      217 |      1 |    43 |    +0.0% |   -1.199 | ... | u_seq.back_cycles\[22\]
+
+Only runs of four or more rebuffer cells are removed now (commit 0fa3221), and the same stage ended at -0.062 ns.
+
+3 Logic of the wrappers
+=======================
+
+Run 19's worst paths ran from each flow bank's ``parity_pipe`` to its ``bist_fail`` through checker logic that
+the placer had put in the spine. Synthesis names only the wrappers' registers, so the placement stage now finds the
+logic that is driven from one channel and feeds only it, and moves it into that channel. The five-iteration global
+route of each variant, at the same layer adjustments, is given below.
+
+.. table:: Wrapper logic and channel overflow
+
+   ===========================================================  ==========  ========  ==========================
+   Variant                                                      Stage       Overflow  Worst memory path
+   ===========================================================  ==========  ========  ==========================
+   no logic moved (run 21)                                      placement   73        -0.046 ns (placement)
+   logic driven from the channel, at its drivers (run 22)       clock tree  1,107     -
+   logic driven from and feeding the channel, at its neighbours clock tree  962       +0.064 ns (clock tree)
+   as above, drawn to 15% of the way from the mouth             clock tree  281       +0.923 ns (clock tree)
+   ===========================================================  ==========  ========  ==========================
+
+At its drivers the logic gathered at the middle of each east channel, where the macros' address and control pins
+already crowd it, and the read-data select of each bank pair, which feeds the spine, went with it. Run 22's
+global-route stage was stopped with overflow after 70 iterations. The last variant was kept (commit cdb06f2).
+
+4 Hub nets across the flow banks
+================================
+
+Run 23 (working tree after commit 9da9095, with the reset and tck trees) still overflowed: 259 of its 313 overflow
+lay in gcells of zero vertical capacity over the flow banks, on the east hub net and the BIST hub nets. The tree
+builder had left every channel tap near the middle of its sinks (x = 2,073 um in each east channel), so a hub
+that fed taps in four channels ran straight down across the macros between them:
+
+::
+
+   == clock_hub_east9088 CLOCK
+     ld  clock_tap_E39114/A sg13g2_buf_16 (2073, 204)
+     ld  clock_tap_E29112/A sg13g2_buf_16 (2073, 616)
+     ld  clock_tap_E19110/A sg13g2_buf_16 (2076, 1024)
+     ld  clock_tap_E09108/A sg13g2_buf_16 (2073, 1433)
+     drv clock_hub_east9096/X sg13g2_buf_16 (1645, 816)
+
+Run 19's taps sat the same way. The same run also showed BIST broadcast nets of more than 32 loads, which had no
+mouth buffers, strung by repair across two and three channels. In run 24 (commit cdb06f2) every channel tap goes
+back to its channel's mouth after the tree is built, and nets up to 64 loads get mouth buffers.
+
+.. table:: Overflow of the five-iteration global route after the clock tree
+
+   ======  ========  ==========  ========  ================  ======================
+   Run     Overflow  Horizontal  Vertical  Insertion (est.)  Setup WNS (clock tree)
+   ======  ========  ==========  ========  ================  ======================
+   23      313       54          259       3.046 ns          -0.003 ns
+   24      68        65          3         2.884 ns          -0.003 ns
+   ======  ========  ==========  ========  ================  ======================
+
+What is left is horizontal, in channel E1, which carries the flow stream to its pins as well as the banks' buses.
