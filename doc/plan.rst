@@ -487,8 +487,13 @@ Every output is driven straight from a flip-flop.
 13 Size
 =======
 
-The planned size is about 32,500 placed instances, including the clock tree, repair and hold buffers. The
-specification's cell ceiling is 65,000. The counts of each synthesis and placement are recorded in ``runs/``.
+The planned size was about 32,500 placed instances, including the clock tree, repair and hold buffers, and the
+specification's cell ceiling is 65,000. The two-lane design holds 52,073 instances after repair at global routing
+(run 25), of which 39,403 are logic cells and 11,615 buffers. It exceeds the plan for two reasons, and no function
+was cut nor padding added to change that. Each of the fifteen macros keeps its own launch and capture registers at
+its pins (3,329 named wrapper cells in run 25, nearly all registers), because no signal can cross a macro
+vertically. The kit has no full-adder cell, so each multiplier of the warp and coefficient units maps to 800 to 930
+cells. The counts of each synthesis and placement are recorded in ``runs/``.
 
 14 Targets
 ==========

@@ -32,6 +32,11 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    18   fee6a82  global route, repair, antennas      -0.545    -4.98     -0.174  0         -    1,030,138   63,001  ``r05_channel_crossings.rst``
    19   8e09aaf  detailed route, sign-off            -1.619 S  -92.92 S  pass S  -         0    1,030,138   63,001  ``r06_first_signoff.rst``
    20   -        detailed route, antenna rounds      -         -         -       -         0    -           -       ``r06_first_signoff.rst``
+   21   dc91f33  placement, two lanes                -0.069    -0.35     -       73        -    803,549     47,321  ``r07_two_lanes.rst``
+   21   dc91f33  clock tree, all chains removed      -1.210    -29.5     +0.046  -         -    -           50,169  ``r07_two_lanes.rst``
+   22   0fa3221  clock tree, wrapper logic centred   -0.062    -0.11     +0.051  1,107     -    -           -       ``r07_two_lanes.rst``
+   23   -        clock tree, reset and tck trees     -0.003    -0.01     +0.050  313       -    -           -       ``r07_two_lanes.rst``
+   24   cdb06f2  clock tree, taps at the mouths      -0.003    -0.01     +0.050  68        -    -           -       ``r07_two_lanes.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -40,4 +45,6 @@ were made from the working tree before commit fee6a82, which holds run 16's plac
 figures on extracted parasitics (run 19: setup in func and mbist at the slow corner; hold passes everywhere); DRC is the
 detailed router's count. Runs 09 and 10 are in ``r04_global_route.rst`` only. Commit 309810a
 declares RTL freeze; runs 11 and 12 used a 2,505 x 1,670 um outline, run 13 the frozen one. Run 01 also synthesized two lanes (31,320 cells),
-and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run.
+and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run. Run 21's
+overflow comes from a scratch placement of the same flow (47,390 instances); runs 21 to 24 were stopped at or in global routing, and run 23 ran from the
+working tree after commit 9da9095 with the reset and tck trees that commit cdb06f2 holds.

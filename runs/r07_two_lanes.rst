@@ -88,3 +88,10 @@ back to its channel's mouth after the tree is built, and nets up to 64 loads get
    ======  ========  ==========  ========  ================  ======================
 
 What is left is horizontal, in channel E1, which carries the flow stream to its pins as well as the banks' buses.
+
+5 Layer adjustments
+===================
+
+Run 24's global-route stage had not ended after 219 iterations, its overflow in channel E1, and was stopped. The
+same clock-tree database routed globally in 50 iterations without overflow with Metal3 at 0.40 and Metal5 at 0.10
+(Metal2 0.65 and Metal4 0.15 unchanged), so run 25 (commit 2b3b3bc) uses those adjustments.
