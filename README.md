@@ -9,7 +9,7 @@ chip's IEEE 1149.1 TAP.
 
 ![Routed krill_ofe](runs/route.png)
 
-The picture is the routed four-lane design of run 19 (`make route-picture`): frame and coefficient memories in the
+The picture is the routed two-lane design of run 25 (`make route-picture`): frame and coefficient memories in the
 west column, the flow memories in the east column, logic in the spine, each macro's launch and capture registers in
 the channel that its pins face, Metal5 (green) over the macros and TopMetal1 supply straps (gold). The two-lane
 placement of run 24 is in `runs/place.png`.
@@ -18,47 +18,51 @@ placement of run 24 is in `runs/place.png`.
 
 The design is **not signed off**. It is built with two lanes from commit dc91f33, as the requirements allow when
 the trial synthesis needs them: with four lanes the first routed database held 63,001 instances (run 19), near the
-65,000 ceiling; with two it holds 52,073 after repair at global routing (run 25), and the limit becomes 19,000
-cycles a tile pair. The first and only complete sign-off run so far is run 19 (four lanes, commit 8e09aaf,
-**SIGNOFF FAIL**, `runs/r06_first_signoff.rst`). Run 25 (commit 2b3b3bc) is the first two-lane run through
-detailed routing; its sign-off run had not ended when this README was written, and no two-lane sign-off verdict
-exists yet.
+65,000 ceiling; with two it holds 52,218 after routing (run 25), and the limit becomes 19,000 cycles a tile pair.
+
+Run 25 (commit 2b3b3bc, final netlist from commit ce6faab's final stage) is the first two-lane run through detailed
+routing. Its complete `signoff run signoff/krill_ofe.toml` had not ended when this README was written; the
+netlist and timing checks were run again with `--only` in `build/signoff/krill_ofe_r25` after the final stage's net
+renaming, and their verdict is **SIGNOFF FAIL**. Passed there: equiv, gatesim (18 of 18), crossings, parasitics,
+power (61.3 mW), ir (0.350%). rtl and structure now pass in every item and fail only because their old rows in
+`signoff/pending` matched nothing; those rows are gone. Failed or open: setup (-2.295 ns), hold (-0.011 ns at the
+fast corner), electrical, one clock-slew pin, one antenna net, one VDD short (routing and LVS). Each miss is a row of
+`signoff/pending` with its figure. The four-lane run 19 (commit 8e09aaf) is recorded in `runs/r06_first_signoff.rst`,
+the two-lane runs in `runs/r07_two_lanes.rst`.
 
 **RTL freeze** is declared again at commit dc91f33, which sets two lanes. The outline is fixed from it at 53.0%
 starting utilization: a 3:2 die of 2,458.08 x 1,640.52 um (4,032,548 um2), derived in the Specification, section 9.
 One RTL change followed, with its reason from run 19's rtl check (the specification, section 9, says which).
 
 The targets are listed below against the latest measured figures. Every figure names the run (see `runs/README.rst`)
-and the commit it came from. A figure from a flow stage is the flow's own report with estimated parasitics, not
-sign-off.
+and the commit it came from.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -0.493 ns at global route (flow, func); four lanes: -1.619 ns (sign-off) | run 25 grt stage, commit 2b3b3bc; run 19 sign-off, commit 8e09aaf |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.016 ns at global route (flow) | run 25 grt stage, commit 2b3b3bc |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.357 ns at global route (flow estimate); extracted figure not yet measured on two lanes | run 25 grt stage, commit 2b3b3bc |
-| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | constraints pass (sdc, constrained, exceptions) on four lanes | `signoff run --early` on the placed database, commit c61d94f |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | four lanes: 0.660% | `make check-ir` on run 19, commit 8e09aaf |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | four lanes: fails, VSS Metal1 rail at 1.447 beside the centre feed; the two-lane grid adds a Metal5 supply band there, not yet measured | `make check-em` on run 19, commit 8e09aaf |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -2.295 ns, 335 endpoints, func and mbist (sign-off, extracted); shift passes | run 25 sign-off `--only`, commit ce6faab |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | -0.011 ns at the fast corner, one input path; slow +0.108 ns | run 25 sign-off `--only`, commit ce6faab |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.357 ns at global route (flow estimate); `make check-insertion` not yet run on two lanes | run 25 grt stage, commit 2b3b3bc |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | sdc, constrained and exceptions pass | run 25 sign-off, commit ce6faab |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.350% at the peak (sign-off ir passes); `make check-ir` not yet run on two lanes | run 25 sign-off `--only`, commit ce6faab |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | sweep window: worst VSS Metal1 rail at 0.593 of the derated limit (four lanes: 1.447); MBIST and warp windows not yet measured | `scripts/check_em.py` on run 25 |
 | Cycles a tile pair, two lanes | <= 19,000 | 17,552 | `signoff run --only bench`, commit 9da9095 |
 | Bench, coverage, mutants | sign-off bars | bench 13/13; coverage 99.4% lines, 98.8% branches; mutants 26 of 30 and 16 of 20 | `signoff run --only bench,coverage,mutants`, commit 9da9095 |
 | Die area | 4,000,000 to 4,080,000 um2 | 4,032,548 um2 | floorplan stage, run 25, commit 2b3b3bc |
 
-Sizes: 39,403 logic cells and 52,073 instances at 57.1% utilization after repair at global routing (run 25). The
-plan estimated 32,500; the Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst` the
-lane decision.
+Sizes: 39,548 logic cells and 52,218 instances after routing (run 25). The plan estimated 32,500; the
+Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst` the lane decision.
 
 ## Open items
 
-- A two-lane sign-off run: run 25's had not ended when this README was written. Every miss of run 19 is still a
-  row of `signoff/pending`, and those rows are to be replaced by run 25's.
-- Repair after detailed routing as a scripted ECO stage (`flow/scripts/eco.tcl`) is not in the flow yet; a trial on
-  run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns, so the flow's own figure
-  after extraction is within 0.04 ns of sign-off's there.
-- Run 25's first detailed route left 1 violation and 80 antenna nets before its antenna rounds.
-- The supply band's effect on the Metal1 rails (check-em), the MBIST power by macro column (`make power-windows`,
-  then check-em) and the warp-window power are not yet measured.
+- Repair after detailed routing as a scripted ECO stage (`flow/scripts/eco.tcl`) is not in the flow yet. Run 25's
+  setup miss comes from single-strength cells driving long routed wires, which the flow's estimate (-0.498 ns) did not
+  show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns.
+- Run 25's complete sign-off run (DRC, LVS and the record check among them) had not ended when this README was
+  written; the kit's deck has not yet shown that the macro gaps clear NW.b1 and M2.b.
+- The MBIST power by macro column and the warp-window power (`make power-windows`) are not yet measured, so
+  check-em cannot yet pass; the own checks have not run on run 25.
 - The netlist MBIST simulation target of the hand-off is being written and is not in the repository.
+- The hand-off views have not been rebuilt from run 25's renamed final database.
 - Release 1.0 has not been made: `make signoff` has not yet run end to end from one clean checkout.
 
 ## Layout of the repository
