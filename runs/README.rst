@@ -37,6 +37,8 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    22   0fa3221  clock tree, wrapper logic centred   -0.062    -0.11     +0.051  1,107     -    -           -       ``r07_two_lanes.rst``
    23   -        clock tree, reset and tck trees     -0.003    -0.01     +0.050  313       -    -           -       ``r07_two_lanes.rst``
    24   cdb06f2  clock tree, taps at the mouths      -0.003    -0.01     +0.050  68        -    -           -       ``r07_two_lanes.rst``
+   25   2b3b3bc  global route, E1 adjustments        -0.493    -1.52     +0.016  0         -    889,626     52,073  ``r07_two_lanes.rst``
+   25   ce6faab  detailed route, sign-off checks     -2.295 S  -         fail S  -         4    890,415     52,218  ``r07_two_lanes.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -47,4 +49,6 @@ detailed router's count. Runs 09 and 10 are in ``r04_global_route.rst`` only. Co
 declares RTL freeze; runs 11 and 12 used a 2,505 x 1,670 um outline, run 13 the frozen one. Run 01 also synthesized two lanes (31,320 cells),
 and ``r02_netlist_simulation.rst`` records the two simulation faults found before the mutant check could run. Run 21's
 overflow comes from a scratch placement of the same flow (47,390 instances); runs 21 to 24 were stopped at or in global routing, and run 23 ran from the
-working tree after commit 9da9095 with the reset and tck trees that commit cdb06f2 holds.
+working tree after commit 9da9095 with the reset and tck trees that commit cdb06f2 holds. Run 25's sign-off figures
+come from its netlist and timing checks run again with ``--only`` after the final stage of commit ce6faab (hold
+-0.011 ns at the fast corner); DRC is the detailed router's count after the antenna rounds.

@@ -95,3 +95,47 @@ What is left is horizontal, in channel E1, which carries the flow stream to its 
 Run 24's global-route stage had not ended after 219 iterations, its overflow in channel E1, and was stopped. The
 same clock-tree database routed globally in 50 iterations without overflow with Metal3 at 0.40 and Metal5 at 0.10
 (Metal2 0.65 and Metal4 0.15 unchanged), so run 25 (commit 2b3b3bc) uses those adjustments.
+
+6 First two-lane sign-off figures
+=================================
+
+Run 25 routed with 4 router violations left after its second antenna round and 1 antenna net. Its complete sign-off
+run stopped in every netlist check on a net and a buffer of one name, so the final stage now renames such nets
+(commit ce6faab) and the netlist and timing checks were run again with ``--only`` into ``build/signoff/krill_ofe_r25``.
+Their lines, as printed, are below.
+
+::
+
+   PASS  crossings    11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  rtl          7 of 8 items passed   (pending/registers: nothing fails under the pending row: remove the row)
+   FAIL  structure    7 of 8 items passed   (pending/unread_input: remove the row)
+   FAIL  slack        55 of 60 items passed (setup -2.2951 ns u_seq.level[1] to u_relax.fl_addr[39]; hold -0.0114 ns)
+   FAIL  routing      4 of 6 items passed   (VDD to mouth_W1_1455_net2698 on Via4 at 696.000 1116.360 um)
+   OPEN  clocks       21 of 24 items passed (slew 152.06 ps at u_relax.done$_DFF_PN0_/CLK, typical corner)
+   OPEN  electrical   3 of 28 items passed
+   OPEN  antenna      0 of 1 items passed   (fl_rdata[403], ratio 231.22)
+
+.. table:: Sign-off figures, four lanes and two
+
+   ==========================  ================  ================
+   Figure                      Run 19 (4 lanes)  Run 25 (2 lanes)
+   ==========================  ================  ================
+   Setup WNS, slow corner      -1.619 ns         -2.295 ns
+   Hold WNS                    +0.025 ns         -0.011 ns
+   Power                       97.0 mW           61.3 mW
+   IR drop at the peak         0.528%            0.350%
+   Worst Metal1 rail (EM)      1.447             0.593
+   Port skew, slow corner      0.91 ns           passes
+   tck tree                    none              passes
+   Antenna nets                49                1
+   ==========================  ================  ================
+
+The worst setup paths drive 150 to 360 fF of routed wire from single-strength cells (``_54483_`` a nor2_2 at 291 fF
+and 1.87 ns of slew, ``fanout4701`` a buf_1 at 360 fF), which the flow's estimate after global routing read as
+-0.498 ns. They are the repair after detailed routing that the ECO stage is to make. The EM figure is
+``scripts/check_em.py`` on run 25's current map in the sweep window, and the MBIST and warp windows were not measured.
