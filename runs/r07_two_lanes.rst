@@ -49,7 +49,7 @@ route of each variant, at the same layer adjustments, is given below.
    ===========================================================  ==========  ========  ==========================
    no logic moved (run 21)                                      placement   73        -0.046 ns (placement)
    logic driven from the channel, at its drivers (run 22)       clock tree  1,107     -
-   logic driven from and feeding the channel, at its neighbours clock tree  962       +0.064 ns (clock tree)
+   logic from and to the channel, at its neighbours             clock tree  962       +0.064 ns (clock tree)
    as above, drawn to 15% of the way from the mouth             clock tree  281       +0.923 ns (clock tree)
    ===========================================================  ==========  ========  ==========================
 
