@@ -137,8 +137,9 @@ The table gives each finding with its failing case, severity, fix and coverage.
        that warp pass, whose length is the level's pixels plus the mean fill in ``WARP_CYCLES``, because with two
        lanes the warp and coefficient units may draw the larger peak.
      - testbench run ``workload``: ``FIGURE peak_from_ns`` and ``peak_to_ns`` (4,144 cycles) and ``warp_from_ns``
-       and ``warp_to_ns`` (2,064 cycles), a window out of range failing the run; power in both windows open until
-       the next sign-off run with power
+       and ``warp_to_ns`` (2,064 cycles), a window out of range failing the run; power of run 25's final netlist
+       in both windows, 61.26 mW in the sweeps and 68.85 mW in the warp pass, so sign-off's power and IR checks
+       and the EM check use the warp pass
    * - L2
      - With two lanes a pair takes about 18,470 cycles from its first beat, but the testbench held the first pair
        to 13,500 cycles and ``SWEEP_CYCLES`` to 5,376 to 5,664, and gave a whole pair 16,000 or 20,000 cycles in
@@ -161,4 +162,5 @@ The table gives each finding with its failing case, severity, fix and coverage.
        group has its own BIST clock gate, and group 3 sweeps 256 words.
      - testbench run ``mbist``: each group's fail mask and run length (10,240 cycles for groups 0 to 2, 5,120 for
        group 3, each within 32 cycles), group 3 accepted from idle and refusals only while a pair is in hand; MBIST
-       power by macro column on the final netlist against the functional peak (open, not yet run)
+       power by macro column on run 25's final netlist, at most 0.93 of the column's larger functional window
+       (``make power-windows``, then ``scripts/check_em.py``)

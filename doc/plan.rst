@@ -413,8 +413,9 @@ above the rails, and the EM check judges the result.
 The part runs at 125 C junction for fifteen years, so the supply straps and vias are held to 60% of their technology
 LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. Static drop
 scales with load current, so the sign-off limit on the drop at the peak itself is 2% / 1.25 = 1.6%. The peak load is
-the sustained workload's finest-level sweeps, measured in the window of the last four sweeps after the finest
-level's second warp pass. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
+the larger of two windows of the sustained workload: the last four sweeps after the finest level's second warp
+pass, and that warp pass itself. With two lanes the warp and coefficient units outweigh the lanes, and the warp pass
+drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
 section 8 are sized by macro operations a cycle against the sweeps and the warp passes, and the rule is judged on the
 MBIST power of the final netlist by column.
 

@@ -139,3 +139,47 @@ The worst setup paths drive 150 to 360 fF of routed wire from single-strength ce
 and 1.87 ns of slew, ``fanout4701`` a buf_1 at 360 fF), which the flow's estimate after global routing read as
 -0.498 ns. They are the repair after detailed routing that the ECO stage is to make. The EM figure is
 ``scripts/check_em.py`` on run 25's current map in the sweep window, and the MBIST and warp windows were not measured.
+
+7 Power windows and supply current
+==================================
+
+``make power-windows`` measured run 25's final database (commit ce6faab) in the sweep window that its sign-off
+run used, in the finest level's second warp pass and in each MBIST group's run. The warp pass draws the most, so
+sign-off's power window is the warp pass from the next commit on.
+
+.. table:: Power of run 25 by window
+
+   ==============================  ========  ============
+   Window                          Power     Macro power
+   ==============================  ========  ============
+   finest level's last 4 sweeps    61.26 mW  17.05 mW
+   finest level's second warp      68.85 mW  20.58 mW
+   MBIST group 0                   49.18 mW  18.56 mW
+   MBIST group 1                   49.04 mW  18.56 mW
+   MBIST group 2                   44.38 mW  14.98 mW
+   MBIST group 3                   41.91 mW  12.12 mW
+   ==============================  ========  ============
+
+``scripts/check_em.py`` on run 25's current map (the sweep window of ``build/signoff/krill_ofe_r25``) printed the
+following, with each MBIST column load as a share of the larger functional window of that column.
+
+::
+
+   VDD    Metal1       0.565  0.1492 mA in 0.44 um at (1237.23, 884.52), limit 0.264 mA
+   VDD    TopVia1      0.319  0.322 mA over 1.2 cuts at (1234.34, 867.51), limit 1.008 mA
+   VSS    Metal1       0.593  0.1565 mA in 0.44 um at (1203.07, 910.98), limit 0.264 mA
+   VSS    TopVia1      0.421  0.4246 mA over 1.2 cuts at (1196.54, 799.47), limit 1.008 mA
+   MBIST load by macro column, against the larger functional window
+     window                         4-848 um     1669-2454 um
+     krill_ofe_r25                 11.034 mW        22.727 mW
+     krill_ofe_warp                27.580 mW         9.310 mW
+     krill_ofe_mbist0          14.737 (0.53)    21.244 (0.93)
+     krill_ofe_mbist1          14.746 (0.53)    21.212 (0.93)
+     krill_ofe_mbist2          14.784 (0.54)    17.153 (0.75)
+     krill_ofe_mbist3          20.362 (0.74)     9.076 (0.40)
+   PASS: every supply strap and via within its derated limit
+
+No MBIST group draws more in a macro column than the functional peak of that column, so the four groups meet the
+rule of design review finding L4 on this netlist. The current map itself is the sweep window's. The warp pass
+draws 12% more in all and most of it in the west half, so its own map, from the next sign-off run, is still to
+be judged.

@@ -10,7 +10,7 @@ CHECK_ODB       ?= build/krill_ofe/final.odb
 CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
 CHECK_NETLIST   ?= build/krill_ofe/final.v
 SIGNOFF_OUT     ?= build/signoff/krill_ofe
-FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_warp/power/instances.tsv
+FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_sweeps/power/instances.tsv
 MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/krill_ofe_mbist$(group)/power/instances.tsv)
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
@@ -63,10 +63,10 @@ check-scan-shift:
 check-four-state:
 	$(CHECKS_PYTHON) scripts/check_four_state.py --root . --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/four_state
 
-# Power of the final database in the warp window and in each MBIST group's
+# Power of the final database in the sweep window and in each MBIST group's
 # window, for the supply checks
 power-windows:
-	signoff run signoff/krill_ofe_power.toml --only power -D window=warp
+	signoff run signoff/krill_ofe_power.toml --only power -D window=sweeps
 	$(foreach group,0 1 2 3,signoff run signoff/krill_ofe_power.toml --only power -D window=mbist$(group) \
 	  -D mode=mbist -D workload=test=mbist -D from=mbist$(group)_from_ns -D to=mbist$(group)_to_ns &&) true
 

@@ -152,13 +152,14 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 # Power
 # ----------------------------------------------------------------------------
 
-# The window is the finest level's last four sweeps, which the testbench
-# prints. The feed points are in krill_ofe_feeds.toml.
+# The window is the larger of the two functional peaks that the testbench
+# prints: the finest level's second warp pass drew 68.85 mW in run 25, its
+# last four sweeps 61.26 mW. The feed points are in krill_ofe_feeds.toml.
 [power]
 mode        = "func"
 workload    = "test=workload"
-from_ns     = "peak_from_ns"
-to_ns       = "peak_to_ns"
+from_ns     = "warp_from_ns"
+to_ns       = "warp_to_ns"
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -3,21 +3,22 @@
 # Power of the flat block in its other load windows
 # ============================================================================
 
-# The sign-off configuration measures power in the finest level's last four
-# sweeps. This one measures the same final database in the other windows that
-# the supply checks compare: the finest level's second warp pass, and each
-# MBIST group's run. Run it with --only power and -D window=NAME.
+# The sign-off configuration measures power in the finest level's second warp
+# pass, the larger functional peak. This one measures the same final database
+# in the other windows that the supply checks compare: the finest level's last
+# four sweeps, and each MBIST group's run. Run it with --only power and
+# -D window=NAME.
 include  = ["signoff/krill_ofe.limits.toml", "signoff/krill_ofe_feeds.toml"]
 name     = "krill_ofe_$window"
 design   = "design.json"
 patience = 2
 
 [vars]
-window   = "warp"
+window   = "sweeps"
 mode     = "func"
 workload = "test=workload"
-from     = "warp_from_ns"
-to       = "warp_to_ns"
+from     = "peak_from_ns"
+to       = "peak_to_ns"
 
 [files]
 synth = "build/krill_ofe/synth.v"

@@ -44,7 +44,8 @@ and the commit it came from.
 | Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.357 ns at global route (flow estimate); `make check-insertion` not yet run on two lanes | run 25 grt stage, commit 2b3b3bc |
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | sdc, constrained and exceptions pass | run 25 sign-off, commit ce6faab |
 | Static IR drop at 1.25 x peak power | <= 2% a rail | 0.350% at the peak (sign-off ir passes); `make check-ir` not yet run on two lanes | run 25 sign-off `--only`, commit ce6faab |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | sweep window: worst VSS Metal1 rail at 0.593 of the derated limit (four lanes: 1.447); MBIST and warp windows not yet measured | `scripts/check_em.py` on run 25 |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | sweep window's current map: worst VSS Metal1 rail at 0.593 of the derated limit (four lanes: 1.447); the warp pass's map not yet judged | `scripts/check_em.py` on run 25, commit ce6faab |
+| MBIST load by macro column | <= functional peak of the column | at most 0.93 (east column, groups 0 and 1) | `make power-windows` and `scripts/check_em.py` on run 25 |
 | Cycles a tile pair, two lanes | <= 19,000 | 17,552 | `signoff run --only bench`, commit 9da9095 |
 | Bench, coverage, mutants | sign-off bars | bench 13/13; coverage 99.4% lines, 98.8% branches; mutants 26 of 30 and 16 of 20 | `signoff run --only bench,coverage,mutants`, commit 9da9095 |
 | Die area | 4,000,000 to 4,080,000 um2 | 4,032,548 um2 | floorplan stage, run 25, commit 2b3b3bc |
@@ -59,8 +60,8 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
   show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns.
 - Run 25's complete sign-off run (DRC, LVS and the record check among them) had not ended when this README was
   written; the kit's deck has not yet shown that the macro gaps clear NW.b1 and M2.b.
-- The MBIST power by macro column and the warp-window power (`make power-windows`) are not yet measured, so
-  check-em cannot yet pass; the own checks have not run on run 25.
+- The warp pass draws more than the sweeps (68.85 against 61.26 mW, run 25), so sign-off's power window is now the
+  warp pass; its IR and EM figures come with the next sign-off run. The other own checks have not run on run 25.
 - The netlist MBIST simulation target of the hand-off is being written and is not in the repository.
 - The hand-off views have not been rebuilt from run 25's renamed final database.
 - Release 1.0 has not been made: `make signoff` has not yet run end to end from one clean checkout.
