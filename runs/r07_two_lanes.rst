@@ -99,6 +99,17 @@ same clock-tree database routed globally in 50 iterations without overflow with 
 6 First two-lane sign-off figures
 =================================
 
+Run 25's complete sign-off run ended SIGNOFF FAIL with 15 checks passing. DRC passed on its GDS: the kit's deck
+found no marker, where run 19's had NW.b1 at three macro corners, so the 2.5 um gaps and the corner halos clear the
+well rule. Its only failing item was the old pending row:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 2356 s
+           fail pending/rule/NW.b1: nothing fails under the pending row krill_ofe:drc:rule/NW.b1: remove the row
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 44 s
+
 Run 25 routed with 4 router violations left after its second antenna round and 1 antenna net. Its complete sign-off
 run stopped in every netlist check on a net and a buffer of one name, so the final stage now renames such nets
 (commit ce6faab) and the netlist and timing checks were run again with ``--only`` into ``build/signoff/krill_ofe_r25``.

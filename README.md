@@ -21,9 +21,12 @@ the trial synthesis needs them: with four lanes the first routed database held 6
 65,000 ceiling; with two it holds 52,218 after routing (run 25), and the limit becomes 19,000 cycles a tile pair.
 
 Run 25 (commit 2b3b3bc, final netlist from commit ce6faab's final stage) is the first two-lane run through detailed
-routing. Its complete `signoff run signoff/krill_ofe.toml` had not ended when this README was written; the
-netlist and timing checks were run again with `--only` in `build/signoff/krill_ofe_r25` after the final stage's net
-renaming, and their verdict is **SIGNOFF FAIL**. Passed there: equiv, gatesim (18 of 18), crossings, parasitics,
+routing. Its complete `signoff run signoff/krill_ofe.toml` ended **SIGNOFF FAIL** (15 passed). It ran on the final
+netlist before the net renaming, so every check that reads the netlist stopped on one net and buffer of one name;
+among the rest, DRC passes (the kit's deck finds nothing in the GDS, 2,356 s), and so do goals (tile cycles and die
+area), faults, sdc, constrained, exceptions, corners, macros, grid, placement, bench, coverage and mutants. The
+netlist and timing checks were run again with `--only` in `build/signoff/krill_ofe_r25` after the renaming, and
+their verdict is **SIGNOFF FAIL** as well. Passed there: equiv, gatesim (18 of 18), crossings, parasitics,
 power (61.3 mW), ir (0.350%). rtl and structure now pass in every item and fail only because their old rows in
 `signoff/pending` matched nothing; those rows are gone. Failed or open: setup (-2.295 ns), hold (-0.011 ns at the
 fast corner), electrical, one clock-slew pin, one antenna net, one VDD short (routing and LVS). Each miss is a row of
@@ -58,8 +61,8 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
 - Repair after detailed routing as a scripted ECO stage (`flow/scripts/eco.tcl`) is not in the flow yet. Run 25's
   setup miss comes from single-strength cells driving long routed wires, which the flow's estimate (-0.498 ns) did not
   show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns.
-- Run 25's complete sign-off run (DRC, LVS and the record check among them) had not ended when this README was
-  written; the kit's deck has not yet shown that the macro gaps clear NW.b1 and M2.b.
+- LVS and routing fail on one VDD short that the last detailed route left (run 25); `runs/signoff.csv` (record)
+  has no row yet, since no run may be recorded before it passes.
 - The warp pass draws more than the sweeps (68.85 against 61.26 mW, run 25), so sign-off's power window is now the
   warp pass; its IR and EM figures come with the next sign-off run. The other own checks have not run on run 25.
 - The netlist MBIST simulation target of the hand-off is being written and is not in the repository.
