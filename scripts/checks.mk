@@ -14,6 +14,7 @@ FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_sw
 MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/krill_ofe_mbist$(group)/power/instances.tsv)
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
+OWN_CHECKS += check-mbist-netlist
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
 
 .PHONY: own-checks own-checks-faults power-windows $(OWN_CHECKS) $(OWN_FAULTS)
@@ -76,6 +77,14 @@ check-outline:
 	@if [ -f $(CHECK_ODB) ]; then \
 	  OUTLINE_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) scripts/check_outline.tcl; \
 	else echo "Outline of $(CHECK_ODB): not built, not measured"; fi
+
+# SDF of the slow and fast corners, written here from the routed database.
+# MBIST_NETLIST_ARGS can add options, such as --estimate for a placed one.
+MBIST_NETLIST_ARGS ?=
+
+check-mbist-netlist:
+	$(CHECKS_PYTHON) scripts/check_mbist_netlist.py --root . --netlist $(CHECK_NETLIST) --odb $(CHECK_ODB) \
+	  --spef-dir $(SIGNOFF_OUT)/parasitics --work $(CHECKS_WORK)/mbist_netlist $(MBIST_NETLIST_ARGS)
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -151,3 +160,11 @@ check-outline-fault:
 	  $(CHECKS_OPENROAD) tests/faults/outline_wide_die.tcl
 	$(call expect_failure,OUTLINE_ODB=$(FAULT_WORK)/outline/wide.odb \
 	  $(CHECKS_OPENROAD) scripts/check_outline.tcl,$(FAULT_WORK)/outline/check.log,outline ratio .* from 3:2)
+
+# The stuck bit of the RTL fault patch, in a copy of that macro's model.
+check-mbist-netlist-fault:
+	@mkdir -p $(FAULT_WORK)/mbist_netlist
+	$(CHECKS_PYTHON) tests/faults/mbist_stuck_bit.py $(CHECK_NETLIST) $(FAULT_WORK)/mbist_netlist/stuck_model.v
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_mbist_netlist.py --root . --netlist $(CHECK_NETLIST) \
+	  --model $(FAULT_WORK)/mbist_netlist/stuck_model.v --odb $(CHECK_ODB) --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --corner slow --work $(FAULT_WORK)/mbist_netlist/work $(MBIST_NETLIST_ARGS),$(FAULT_WORK)/mbist_netlist/check.log,FAIL: .*group 0: fail bit 7 is 1. flow bank 2)

@@ -65,7 +65,9 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
   has no row yet, since no run may be recorded before it passes.
 - The warp pass draws more than the sweeps (68.85 against 61.26 mW, run 25), so sign-off's power window is now the
   warp pass; its IR and EM figures come with the next sign-off run. The other own checks have not run on run 25.
-- The netlist MBIST simulation target of the hand-off is being written and is not in the repository.
+- `make check-mbist-netlist` (every MBIST group on the routed netlist with SDF, `runs/r08_mbist_netlist.rst`) passes
+  on run 25 at the slow and fast corners with its own extraction; it has not yet run with sign-off's SPEF of the
+  same database.
 - The hand-off views have not been rebuilt from run 25's renamed final database.
 - Release 1.0 has not been made: `make signoff` has not yet run end to end from one clean checkout.
 
