@@ -110,6 +110,22 @@ well rule. Its only failing item was the old pending row:
    PASS  goals        3 of 3 items passed, 0 s
    PASS  faults       1 of 1 items passed, 44 s
 
+Sign-off's DRC does not look inside the macros, and the shared edges of run 19 were marked inside them. The kit's
+own deck was therefore run once on the whole GDS of run 25, macros included, with its main table in deep mode and
+only the density and off-grid checks left out:
+
+::
+
+   klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc -rd input=final.gds \
+     -rd topcell=krill_ofe -rd report=kit.lyrdb -rd run_mode=deep -rd threads=8 -rd no_offgrid=true -rd no_density=true
+
+   Executing rule NW.b1
+   Executing rule M2.b
+   KLayout DRC run for tables 'main' completed in 1546.09 seconds
+
+It executed 399 rules and its report holds no marker, so neither NW.b1 nor M2.b is left along the five shared edges
+or at the macro corners. Density was not checked.
+
 Run 25 routed with 4 router violations left after its second antenna round and 1 antenna net. Its complete sign-off
 run stopped in every netlist check on a net and a buffer of one name, so the final stage now renames such nets
 (commit ce6faab) and the netlist and timing checks were run again with ``--only`` into ``build/signoff/krill_ofe_r25``.
