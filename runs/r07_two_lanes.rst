@@ -210,3 +210,11 @@ No MBIST group draws more in a macro column than the functional peak of that col
 rule of design review finding L4 on this netlist. The current map itself is the sweep window's. The warp pass
 draws 12% more in all and most of it in the west half, so its own map, from the next sign-off run, is still to
 be judged.
+
+8 Hand-off views
+================
+
+``make views`` rebuilt the views from run 25's renamed final database (commit ce6faab). The Liberty models of the
+slow, typical and fast corners each list the same 239 pins as the LEF abstract, which are the netlist's ports and
+VDD and VSS. That comparison was read once from the files and is not a committed check. The SDC of each mode was
+not yet read back on the sign-off netlist.
