@@ -68,7 +68,8 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
 - `make check-mbist-netlist` (every MBIST group on the routed netlist with SDF, `runs/r08_mbist_netlist.rst`) passes
   on run 25 at the slow and fast corners with its own extraction; it has not yet run with sign-off's SPEF of the
   same database.
-- The hand-off views have not been rebuilt from run 25's renamed final database.
+- The hand-off views were rebuilt from run 25's renamed final database, and their Liberty, LEF and netlist pin lists
+  agree (`runs/r07_two_lanes.rst`, section 8); their SDC have not been read back on the sign-off netlist.
 - Release 1.0 has not been made: `make signoff` has not yet run end to end from one clean checkout.
 
 ## Layout of the repository
