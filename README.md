@@ -60,7 +60,9 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
 
 - Repair after detailed routing as a scripted ECO stage (`flow/scripts/eco.tcl`) is not in the flow yet. Run 25's
   setup miss comes from single-strength cells driving long routed wires, which the flow's estimate (-0.498 ns) did not
-  show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns.
+  show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns. In
+  that trial, extracting parasitics in the same session rewrote the routed wires, and the incremental detailed
+  route then rejected them, so the extraction must run in a session of its own on a written copy of the database.
 - LVS and routing fail on one VDD short that the last detailed route left (run 25); `runs/signoff.csv` (record)
   has no row yet, since no run may be recorded before it passes.
 - The warp pass draws more than the sweeps (68.85 against 61.26 mW, run 25), so sign-off's power window is now the
