@@ -5,7 +5,7 @@
 
 DESIGN    := krill_ofe
 BUILD     := build/$(DESIGN)
-THREADS   ?= 4
+THREADS   ?= 8
 OPENROAD  ?= openroad
 YOSYS     ?= yosys
 KLAYOUT   ?= klayout
@@ -22,7 +22,7 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then \
 COMMON    := flow/common.tcl flow/krill_ofe/setup.tcl
 export SDC_FILE
 
-.PHONY: synth floorplan place cts grt route final views route-picture picture ci-flow ci-check \
+.PHONY: synth floorplan place cts grt route eco final views route-picture picture ci-flow ci-check \
         check-floorplan check-floorplan-fault clean-flow
 
 # ----------------------------------------------------------------------------
@@ -78,28 +78,33 @@ route: grt
 	$(call run_stage,route,$(BUILD)/grt.odb $(SDC_FILE) flow/scripts/route.tcl $(COMMON),\
 	  $(BUILD)/route.odb,$(OPENROAD_RUN) flow/scripts/route.tcl)
 
-final: route
-	$(call run_stage,final,$(BUILD)/route.odb $(SDC_FILE) flow/scripts/final.tcl $(COMMON),\
+eco: route
+	$(call run_stage,eco,$(BUILD)/route.odb $(SDC_FILE) flow/scripts/eco.tcl $(COMMON),\
+	  $(BUILD)/eco.odb,$(OPENROAD_RUN) flow/scripts/eco.tcl)
+
+final: eco
+	$(call run_stage,final,$(BUILD)/eco.odb $(SDC_FILE) flow/scripts/final.tcl $(COMMON),\
 	  $(BUILD)/final.odb,$(OPENROAD_RUN) flow/scripts/final.tcl)
 	$(call run_stage,gds,$(BUILD)/final.def flow/scripts/gds.py,$(BUILD)/final.gds,\
 	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(BUILD))
 
-# Hand-off views: the abstract and SPEF first, then a Liberty model for each
-# corner and an SDC for each mode, each in a session of its own.
+# Hand-off views: the abstract and a SPEF for each corner first, then a
+# Liberty model for each corner and an SDC for each mode, each in a session
+# of its own.
 VIEWS      := $(BUILD)/views
-VIEW_DEPS  := $(VIEWS)/$(DESIGN).spef flow/scripts/views.tcl $(COMMON) $(wildcard constraints/*.sdc)
+VIEW_DEPS  := $(BUILD)/final.odb flow/scripts/views.tcl $(COMMON) $(wildcard constraints/*.sdc)
 VIEW_RUN    = env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl
 
 views: final
 	$(call run_stage,abstract,$(BUILD)/final.odb flow/scripts/views.tcl $(COMMON),\
-	  $(VIEWS)/$(DESIGN).spef,$(call VIEW_RUN,abstract))
-	$(call run_stage,slow,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_slow.lib,$(call VIEW_RUN,slow))
-	$(call run_stage,typ,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_typ.lib,$(call VIEW_RUN,typ))
-	$(call run_stage,fast,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_fast.lib,$(call VIEW_RUN,fast))
+	  $(VIEWS)/$(DESIGN)_fast.spef,$(call VIEW_RUN,abstract))
+	$(call run_stage,slow,$(VIEWS)/$(DESIGN)_slow.spef $(VIEW_DEPS),$(VIEWS)/$(DESIGN)_slow.lib,$(call VIEW_RUN,slow))
+	$(call run_stage,typ,$(VIEWS)/$(DESIGN)_typ.spef $(VIEW_DEPS),$(VIEWS)/$(DESIGN)_typ.lib,$(call VIEW_RUN,typ))
+	$(call run_stage,fast,$(VIEWS)/$(DESIGN)_fast.spef $(VIEW_DEPS),$(VIEWS)/$(DESIGN)_fast.lib,$(call VIEW_RUN,fast))
 	$(call run_stage,sdc_func,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_func.sdc,$(call VIEW_RUN,sdc_func))
 	$(call run_stage,sdc_mbist,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_mbist.sdc,$(call VIEW_RUN,sdc_mbist))
 	$(call run_stage,sdc_shift,$(VIEW_DEPS),$(VIEWS)/$(DESIGN)_shift.sdc,$(call VIEW_RUN,sdc_shift))
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS)/
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_power.v $(VIEWS)/
 
 route-picture: final
 	$(call run_stage,route_picture,$(BUILD)/final.def flow/scripts/picture.py,$(BUILD)/reports/route.png,\

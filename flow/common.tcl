@@ -55,6 +55,7 @@ proc read_physical_views {} {
 }
 
 proc read_timing_views {corners} {
+  set ::timing_corners $corners
   if {[llength $corners] == 1} {
     foreach lib [liberty_files [lindex $corners 0]] {
       read_liberty $lib
@@ -69,22 +70,30 @@ proc read_timing_views {corners} {
   }
 }
 
-# Layer and via resistance and capacitance after the kit's OpenROAD platform
-# correlation. Metal1 capacitance is held just above zero, as there.
+# Layer and via resistance and capacitance, fitted to sign-off's extraction
+# of run 25 (runs/r09_correlation.rst). The kit's OpenROAD platform gives
+# Metal5 0.086 fF/um, where the extraction reads 0.195, and 2 ohm a cut, where
+# sign-off takes 20; long nets on Metal5 then read 30% light. Metal2 to Metal4
+# keep the platform's values, which lie at or above the fit. Capacitance is
+# scaled by corner as sign-off scales its SPEF. Metal1 is held just above
+# zero, as in the platform.
 proc set_parasitic_model {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -via Via1     -resistance 2.0E-3
-  set_layer_rc -via Via2     -resistance 2.0E-3
-  set_layer_rc -via Via3     -resistance 2.0E-3
-  set_layer_rc -via Via4     -resistance 2.0E-3
-  set_layer_rc -via TopVia1  -resistance 0.4E-3
-  set_layer_rc -via TopVia2  -resistance 0.22E-3
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+  global layer_rc via_resistance wire_rc capacitance_scale
+  set corners [expr {[info exists ::timing_corners] ? $::timing_corners : "typ"}]
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}] {*}$where
+    }
+    foreach {via resistance} $via_resistance {
+      set_layer_rc -via $via -resistance $resistance {*}$where
+    }
+    foreach {use resistance capacitance} $wire_rc {
+      set_wire_rc -$use -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+    }
+  }
 }
 
 proc set_layer_limits {} {
@@ -103,7 +112,7 @@ proc open_stage {stage corners} {
   global build_dir
   read_db $build_dir/$stage.odb
   read_timing_views $corners
-  if {$stage in {cts grt route final}} {
+  if {$stage in {cts grt route eco final}} {
     set ::clock_tree_built 1
   }
   read_constraints
@@ -379,6 +388,20 @@ proc mouth_buffer {net pins y channel mouths suffix} {
     -load_pins $found -location [list $x $y] -buffer_name $name -net_name ${name}_net
 }
 
+# Loads of one mouth buffer, at most the Liberty fanout limit, taken in
+# order of height; an inbound buffer stands level with its own loads.
+proc mouth_chunks {members y level} {
+  global mouth_load_max
+  set sorted [lsort -real -index 1 $members]
+  set chunks {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $mouth_load_max} {
+    set chunk [lrange $sorted $first [expr {$first + $mouth_load_max - 1}]]
+    set chunk_y [expr {$level ? [mean_of [lmap member $chunk {lindex $member 1}]] : $y}]
+    lappend chunks $chunk $chunk_y
+  }
+  return $chunks
+}
+
 # First the nets driven from inside a channel, whose loads elsewhere are
 # moved behind a mouth buffer; then the nets driven from outside, whose loads
 # in each channel are. A port among the loads is left on the driver's side.
@@ -419,17 +442,38 @@ proc buffer_channel_crossings {} {
       }
       foreach group $groups {
         lassign $group channel y members
-        set pins [lmap member $members {lindex $member 0}]
-        if {[catch {mouth_buffer $net $pins $y $channel $mouths $count} message]} {
-          incr skipped
-          puts "channel crossing of [$net getName] left: $message"
-          continue
+        foreach {chunk chunk_y} [mouth_chunks $members $y [expr {$pass eq "inbound"}]] {
+          set pins [lmap member $chunk {lindex $member 0}]
+          if {[catch {mouth_buffer $net $pins $chunk_y $channel $mouths $count} message]} {
+            incr skipped
+            puts "channel crossing of [$net getName] left: $message"
+            continue
+          }
+          incr count
         }
-        incr count
       }
     }
   }
   puts "channel crossings: $count mouth buffers inserted, $skipped nets left"
+}
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# insert_buffer numbers a buffer and its output net apart, and the two can
+# meet: run 25 held a net and a buffer both named clock_port_pin_delay9165,
+# which no Verilog or SPEF reader takes apart. Such a net takes a suffix.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "nets renamed apart from instances: $renamed"
 }
 
 # ----------------------------------------------------------------------------

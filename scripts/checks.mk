@@ -9,12 +9,13 @@ CHECKS_WORK     ?= build/checks
 CHECK_ODB       ?= build/krill_ofe/final.odb
 CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
 CHECK_NETLIST   ?= build/krill_ofe/final.v
+CHECK_VIEWS     ?= build/krill_ofe/views
 SIGNOFF_OUT     ?= build/signoff/krill_ofe
 FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_sweeps/power/instances.tsv
 MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/krill_ofe_mbist$(group)/power/instances.tsv)
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
-OWN_CHECKS += check-mbist-netlist
+OWN_CHECKS += check-mbist-netlist check-views
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
 
 .PHONY: own-checks own-checks-faults power-windows $(OWN_CHECKS) $(OWN_FAULTS)
@@ -85,6 +86,10 @@ MBIST_NETLIST_ARGS ?=
 check-mbist-netlist:
 	$(CHECKS_PYTHON) scripts/check_mbist_netlist.py --root . --netlist $(CHECK_NETLIST) --odb $(CHECK_ODB) \
 	  --spef-dir $(SIGNOFF_OUT)/parasitics --work $(CHECKS_WORK)/mbist_netlist $(MBIST_NETLIST_ARGS)
+
+check-views:
+	$(CHECKS_PYTHON) scripts/check_views.py --views $(CHECK_VIEWS) --openroad "$(CHECKS_OPENROAD)" \
+	  --work $(CHECKS_WORK)/views
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -168,3 +173,22 @@ check-mbist-netlist-fault:
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_mbist_netlist.py --root . --netlist $(CHECK_NETLIST) \
 	  --model $(FAULT_WORK)/mbist_netlist/stuck_model.v --odb $(CHECK_ODB) --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --corner slow --work $(FAULT_WORK)/mbist_netlist/work $(MBIST_NETLIST_ARGS),$(FAULT_WORK)/mbist_netlist/check.log,FAIL: .*group 0: fail bit 7 is 1. flow bank 2)
+
+# Copies of the views, each with one file damaged: a port that the netlist
+# lacks in an SDC, a pin taken out of a model, a supply moved off its layer
+# and a SPEF at the nominal capacitance.
+VIEWS_FAULT = $(CHECKS_PYTHON) scripts/check_views.py --openroad "$(CHECKS_OPENROAD)"
+
+check-views-fault:
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/sdc_port sdc-port
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/sdc_port --work $(FAULT_WORK)/views/sdc_port_work,\
+	  $(FAULT_WORK)/views/sdc_port.log,FAIL: sdc func: .WARNING STA-[0-9]+. port .reg_wen. not found)
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/lib_pin lib-pin
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/lib_pin --work $(FAULT_WORK)/views/lib_pin_work,\
+	  $(FAULT_WORK)/views/lib_pin.log,FAIL: pins krill_ofe_typ.lib: 1 of the netlist.s pins missing: tap_tdo)
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/lef_supply lef-supply
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/lef_supply --work $(FAULT_WORK)/views/lef_supply_work,\
+	  $(FAULT_WORK)/views/lef_supply.log,FAIL: pins krill_ofe.lef: VDD has shapes on Metal5)
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/spef_scale spef-scale
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/spef_scale --work $(FAULT_WORK)/views/spef_scale_work,\
+	  $(FAULT_WORK)/views/spef_scale.log,FAIL: spef fast: .C_UNIT is 1 PF. not the corner.s 0.88 PF)

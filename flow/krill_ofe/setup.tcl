@@ -32,6 +32,10 @@ set sram_wrapper_modules {ofe_sram_512x64 ofe_sram_256x64 ofe_sram_256x32}
 # The clock gates are instantiated by name inside their wrapper only.
 set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Repair buffers of the smallest size drove 35 to 360 fF of routed wire on
+# run 25's worst paths, at up to 2.3 ns of slew.
+set repair_dont_use      {sg13g2_buf_1}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -67,6 +71,9 @@ set mouth_buffer_cell    sg13g2_buf_4
 set mouth_buffer_inset   15.0
 set macro_pin_reach      5.0
 set mouth_fanout_max     64
+
+# Run 25 gave mouth buffers up to 32 loads, against a Liberty limit of 8
+set mouth_load_max       8
 
 # Signal pins
 set pin_layer_vertical   Metal2
@@ -167,6 +174,18 @@ set port_window_ns       0.3
 set setup_margin_ns      0.05
 set hold_margin_ns       0.05
 set max_buffer_percent   20
+
+# Slew and capacitance margins of the repair after global route, in percent:
+# detailed routing made run 25's long nets longer than their global routes.
+set grt_slew_margin      20
+set grt_cap_margin       20
+set grt_repair_rounds    2
+
+# Run 25's worst paths had weak cells on 700 to 1,600 um of routed wire
+set max_wire_um          500
+
+# Share of nets that the global router routes first, by slack
+set grt_critical_pct     10
 set rebuffer_chain_min   4
 
 # ----------------------------------------------------------------------------
@@ -185,10 +204,49 @@ set droute_iterations    64
 set antenna_rounds       2
 
 # ----------------------------------------------------------------------------
+# ECO after detailed routing
+# ----------------------------------------------------------------------------
+# Rounds stop when one gains less than the set amount on setup or hold and
+# clears no electrical miss.
+set eco_corners          {slow fast}
+set eco_rounds           3
+set eco_min_gain_ns      0.02
+set eco_slew_margin      20
+set eco_cap_margin       20
+set eco_antenna_rounds   2
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 set fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_cell         sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Parasitic model
+# ----------------------------------------------------------------------------
+# Resistance in kohm/um and capacitance in pF/um at the typical corner
+set layer_rc {
+  Metal1  8.54576E-03  1.0E-10
+  Metal2  2.53519E-03  1.69121E-04
+  Metal3  1.54329E-03  1.82832E-04
+  Metal4  6.31424E-04  1.66454E-04
+  Metal5  6.84051E-04  1.95000E-04
+}
+set via_resistance {
+  Via1     20.0E-3
+  Via2     20.0E-3
+  Via3     20.0E-3
+  Via4     20.0E-3
+  TopVia1   4.0E-3
+  TopVia2   2.2E-3
+}
+set wire_rc {
+  signal   2.07259E-03  1.80000E-04
+  clock    2.48603E-03  1.44812E-04
+}
+
+# Sign-off scales the extracted capacitance by corner
+set capacitance_scale    {slow 1.12 typ 1.00 fast 0.88}
 
 # ----------------------------------------------------------------------------
 # Views

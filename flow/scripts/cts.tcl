@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 open_stage place {slow fast}
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $repair_dont_use]
 
 # ----------------------------------------------------------------------------
 # Clock tree

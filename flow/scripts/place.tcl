@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 open_stage floorplan $synth_corner
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $repair_dont_use]
 
 # ----------------------------------------------------------------------------
 # Input ports
@@ -347,7 +347,7 @@ estimate_parasitics -placement
 # skips constant nets, so the case analysis is lifted while the scan enable
 # tree and the test-mode nets are buffered.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
 read_constraints
 
 # ----------------------------------------------------------------------------

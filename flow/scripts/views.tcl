@@ -4,9 +4,9 @@
 # ============================================================================
 
 # Run with VIEW set to one of:
-#   abstract   LEF abstract and SPEF from the extraction rules
+#   abstract   LEF abstract and a SPEF per corner from the extraction rules
 #   slow typ fast
-#              Liberty timing model at that corner, from the SPEF
+#              Liberty timing model at that corner, from its SPEF
 #   sdc_MODE   SDC of that mode, with the clocks propagated
 
 source flow/common.tcl
@@ -20,9 +20,41 @@ file mkdir $view_dir
 if {$view eq "abstract"} {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+  file delete $view_dir/$design_name.spef
+
+  # Cut resistance as sign-off sets it, in ohm
+  set tech [ord::get_db_tech]
+  foreach {cut resistance} $via_resistance {
+    [$tech findLayer $cut] setResistance [expr {$resistance * 1000.0}]
+  }
   define_process_corner -ext_model_index 0 typ
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $view_dir/$design_name.spef
+  set raw_spef $view_dir/$design_name.raw.spef
+  write_spef $raw_spef
+
+  # write_spef prints C_UNIT as a whole number, so the corner's capacitance
+  # scale goes into the header of a copy, as in sign-off's SPEF.
+  foreach corner {slow typ fast} {
+    set source [open $raw_spef r]
+    set target [open $view_dir/${design_name}_$corner.spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit prefix]} {
+        set unit [expr {$unit * [dict get $capacitance_scale $corner]}]
+        puts $target "*C_UNIT [format %g $unit] $prefix"
+        set scaled 1
+        break
+      }
+      puts $target $line
+    }
+    if {!$scaled} {
+      error "no C_UNIT line in $raw_spef"
+    }
+    chan copy $source $target
+    close $source
+    close $target
+  }
+  file delete $raw_spef
   exit
 }
 
@@ -36,7 +68,7 @@ if {$view in {slow typ fast}} {
   read_timing_views $view
   set ::clock_tree_built 1
   read_sdc constraints/${design_name}_func.sdc
-  read_spef $view_dir/$design_name.spef
+  read_spef $view_dir/${design_name}_$view.spef
   write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
     $view_dir/${design_name}_$view.lib
   exit
