@@ -332,23 +332,28 @@ listed below.
    GDS                       ``final.gds``             final stage, KLayout merge of the routed DEF with the PDK's
                                                        cell and SRAM layouts, copied by ``make views``
    LEF abstract              ``krill_ofe.lef``         OpenROAD ``write_abstract_lef -bloat_occupied_layers``
-   SPEF                      ``krill_ofe.spef``        OpenROAD ``extract_parasitics`` with the SG13G2 rules of the
-                                                       OpenROAD flow, first process corner
+   SPEF, one a corner        ``krill_ofe_slow.spef``,  OpenROAD ``extract_parasitics`` with the SG13G2 rules, cut
+                             ``krill_ofe_typ.spef``,   resistance as in sign-off, capacitance scaled 1.12, 1.00
+                             ``krill_ofe_fast.spef``   and 0.88 in the ``C_UNIT`` line
    Liberty, slow             ``krill_ofe_slow.lib``    OpenROAD ``write_timing_model``, 1.08 V 125 C
    Liberty, typical          ``krill_ofe_typ.lib``     OpenROAD ``write_timing_model``, 1.20 V 25 C
    Liberty, fast             ``krill_ofe_fast.lib``    OpenROAD ``write_timing_model``, 1.32 V -40 C (SRAM -55 C)
    Netlist                   ``final.v``               final stage, ``write_verilog``, copied by ``make views``
-   Netlist with supply pins  ``final_power.v``         final stage, ``write_verilog -include_pwr_gnd``, kept in
-                                                       ``build/krill_ofe`` only
+   Netlist with supply pins  ``final_power.v``         final stage, ``write_verilog -include_pwr_gnd``, copied by
+                                                       ``make views``
    SDC, one a mode           ``krill_ofe_func.sdc``,   OpenROAD ``write_sdc`` of the mode's constraints with
                              ``krill_ofe_mbist.sdc``,  propagated clocks, slow corner
                              ``krill_ofe_shift.sdc``
    ========================  ========================  ============================================================
 
 Each Liberty model is written in a session of its own from the routed database, the corner's cell and SRAM
-libraries, the functional constraints with propagated clocks and the SPEF. The models therefore time the functional
-mode only, and the one SPEF serves all three corners. The ``views`` target does not copy the netlist with supply
-pins, which stays in the build folder.
+libraries, the functional constraints with propagated clocks and the corner's SPEF. The models therefore time the
+functional mode only. Their supplies VDD and VSS are written as plain input pins, not as supply pins.
+
+``make check-views`` reads the views back. The pin lists of the three models, the LEF abstract and both netlists
+must agree, and the LEF must carry the supplies on TopMetal1 only. Each mode's SDC is read on the sign-off netlist
+with the slow libraries, and no object may match nothing and no endpoint may be left unconstrained. Each SPEF must
+name the design and carry its corner's scale.
 
 8 Sign-off status
 =================

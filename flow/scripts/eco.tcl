@@ -357,6 +357,60 @@ proc route_changes {cells nets label} {
 }
 
 # ----------------------------------------------------------------------------
+# Drivers of extracted misses
+# ----------------------------------------------------------------------------
+# repair_design times the nets that it checks on their Steiner trees, which
+# miss the detours around the macros: on run 25's database a 235 um net out
+# of channel E1 carried 280 fF and 4.25 ns of slew through three rounds.
+# Each net that misses its slew or capacitance limit on the extracted wires
+# gets a strong buffer beside its driver, taken before repair re-estimates.
+proc extracted_misses {} {
+  set nets [dict create]
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set eco_driver_buffer sg13g2_buf_8
+
+proc buffer_drivers {nets label} {
+  global eco_driver_buffer
+  set count 0
+  foreach net $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_center_um [$inst getBBox]] x y
+    set name eco_drive_${label}_$count
+    insert_buffer -net $net -load_pins $loads -buffer_cell $eco_driver_buffer \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  puts "eco $label: $count drivers of extracted slew and capacitance misses buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 set report [open $report_dir/eco.rounds w]
@@ -373,6 +427,7 @@ set saved 1
 for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
   set start [clock seconds]
   set saved 0
+  set misses [extracted_misses]
   remove_fillers
   set cells [placement_snapshot]
   set nets [net_snapshot]
@@ -385,6 +440,7 @@ for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
   # round. A repair that stops ends the rounds, with eco.odb as kept.
   global_route -start_incremental
   if {[catch {
+    buffer_drivers $misses $round
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
       -max_utilization $utilization_max_pct
     repair_timing -setup -setup_margin $setup_margin_ns -max_buffer_percent $max_buffer_percent \
