@@ -151,6 +151,15 @@ The table gives each finding with its failing case, severity, fix and coverage.
        pair ceiling plus 25% (twice that for two pairs).
      - every testbench run at two lanes; a testbench built for four lanes fails at time zero against the two-lane
        package; coverage and mutants run again
+   * - L3
+     - The locked goal held ``bench_tile_cycles`` at 13,500, which two lanes (about 17,550 sustained) can never
+       meet, and the outline was fixed from the four-lane cells.
+     - serious
+     - The goal is 19,000 cycles a pair, and the die-area goal (4,000,000 to 4,080,000 um2) holds the two-lane
+       outline at 53% starting utilization, 2,458.08 x 1,640.52 um. RTL freeze is declared again at the commit that
+       sets two lanes.
+     - ``signoff`` goals on ``bench_tile_cycles`` (17,552) and ``die_area_um2`` (4,032,548), both passing in run
+       25's complete sign-off run
    * - L4
      - With two lanes a sweep reads three flow banks, writes one and reads one coefficient bank a cycle. A group of
        four flow banks under March C- does four operations a cycle in the east column, half of them writes, and
@@ -164,3 +173,11 @@ The table gives each finding with its failing case, severity, fix and coverage.
        group 3, each within 32 cycles), group 3 accepted from idle and refusals only while a pair is in hand; MBIST
        power by macro column on run 25's final netlist, at most 0.93 of the column's larger functional window
        (``make power-windows``, then ``scripts/check_em.py``)
+   * - L5
+     - The region bounds ``spine_right`` and ``east_column_left`` were fixed numbers while the east column sits
+       flush with the core's east edge. On the two-lane core the flow banks start near x = 1,647 um, so the
+       floorplan check failed all eight, the east mouth blockages fell inside the channels and the north pin region
+       ran over flow bank 0.
+     - moderate
+     - The region bounds are derived from the core box, the macro widths read from the database and the halos.
+     - CI floorplan check and ``signoff run --early`` on the two-lane placement, both in ``.ci/run``

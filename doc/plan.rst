@@ -485,6 +485,34 @@ The port budgets count from the mean clock arrival at the registers.
 
 Every output is driven straight from a flip-flop.
 
+12.4 Wire model and repair after routing
+----------------------------------------
+
+The flow estimates wires with a model fitted to sign-off's extraction of a routed database (run 25). The kit's
+OpenROAD platform gives Metal5 0.086 fF/um and each cut 2 ohm, where the extraction reads 0.195 fF/um and sign-off
+sets 20 ohm, so the platform's model read long nets 30% light and the flow's setup figure was 1.8 ns better than
+sign-off's. The model used by the flow is listed below at the typical corner. Capacitance is scaled by 1.12 at the
+slow corner and 0.88 at the fast one, as sign-off scales its SPEF.
+
+.. table:: Wire model
+
+   ======  ===============  ===========
+   Layer   Capacitance      Resistance
+   ======  ===============  ===========
+   Metal2  0.169 fF/um      2.54 ohm/um
+   Metal3  0.183 fF/um      1.54 ohm/um
+   Metal4  0.166 fF/um      0.63 ohm/um
+   Metal5  0.195 fF/um      0.68 ohm/um
+   Via1-4  -                20 ohm
+   ======  ===============  ===========
+
+Routed nets that leave a channel detour around the macros, and no estimate before detailed routing sees all of
+that. The repair after routing therefore works on extracted parasitics. Each round first buffers the driver of
+every net that misses its slew or capacitance limit on the extracted wires, then repairs design rules, setup and
+hold, legalizes the new and resized cells with every other cell locked, reroutes the changed nets and repairs
+antennas. The extraction runs in a session of its own on a written copy of the database, because an extraction in
+the routing session rewrites the wires and the incremental detailed route then rejects them.
+
 13 Size
 =======
 

@@ -224,16 +224,20 @@ proc report_round {round figures seconds} {
 }
 
 # A round is kept when it gains by the set amount on setup or hold, or
-# clears electrical misses. It may lose elsewhere, which the next round's
-# repair takes up. A round without gain ends the rounds and is not kept.
+# clears electrical misses, and loses no more than that amount of worst
+# setup or hold slack. On run 28 a round that cleared one fanout miss had
+# strung 41 buffers on a warp path and lost 1.2 ns. A round that is not kept
+# ends the rounds.
 proc round_gain {before after} {
   global eco_min_gain_ns
   set setup_gain [expr {[dict get $after tns] - [dict get $before tns]}]
   set worst_gain [expr {[dict get $after wns] - [dict get $before wns]}]
   set hold_gain  [expr {min([dict get $after hold], 0.0) - min([dict get $before hold], 0.0)}]
   set cleared    [expr {[dict get $before electrical] - [dict get $after electrical]}]
-  expr {$setup_gain > $eco_min_gain_ns || $worst_gain > $eco_min_gain_ns ||
-        $hold_gain > $eco_min_gain_ns || $cleared > 0}
+  set gained [expr {$setup_gain > $eco_min_gain_ns || $worst_gain > $eco_min_gain_ns ||
+                    $hold_gain > $eco_min_gain_ns || $cleared > 0}]
+  set lost [expr {$worst_gain < -$eco_min_gain_ns || $hold_gain < -$eco_min_gain_ns}]
+  expr {$gained && !$lost}
 }
 
 proc closed {figures} {
@@ -387,6 +391,7 @@ proc extracted_misses {} {
 }
 
 set eco_driver_buffer sg13g2_buf_8
+set eco_setup_moves   sizeup,swap,clone,split
 
 proc buffer_drivers {nets label} {
   global eco_driver_buffer
@@ -434,8 +439,9 @@ for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
 
   # Repair
   # Inside the incremental global router every buffer removal stopped with
-  # GRT-0703 on run 19's database, so repair_timing keeps its buffers and the
-  # rebuffer chains are not taken out here.
+  # GRT-0703 on run 19's database, so rebuffer chains cannot be taken out
+  # here. Setup repair therefore sizes, swaps pins, clones and splits loads,
+  # and never rebuffers: on run 28 rebuffering strung 41 buffers on one path.
   # On run 19's database repair_design stopped with RSZ-0074 in the third
   # round. A repair that stops ends the rounds, with eco.odb as kept.
   global_route -start_incremental
@@ -444,7 +450,7 @@ for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
       -max_utilization $utilization_max_pct
     repair_timing -setup -setup_margin $setup_margin_ns -max_buffer_percent $max_buffer_percent \
-      -max_utilization $utilization_max_pct -skip_buffer_removal
+      -max_utilization $utilization_max_pct -sequence $eco_setup_moves
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $max_buffer_percent \
       -max_utilization $utilization_max_pct
   } message]} {
@@ -478,7 +484,7 @@ for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
     break
   }
   if {![round_gain $best $figures]} {
-    puts "eco round $round: no gain, not kept"
+    puts "eco round $round: no gain or a loss, not kept"
     break
   }
   save_stage eco
