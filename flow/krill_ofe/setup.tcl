@@ -179,7 +179,9 @@ set max_buffer_percent   20
 # detailed routing made run 25's long nets longer than their global routes.
 set grt_slew_margin      20
 set grt_cap_margin       20
-set grt_repair_rounds    2
+# A second round on run 27 lost 0.26 ns when the rebuffer chains came out and
+# left the incremental router over ten minutes on one thread
+set grt_repair_rounds    1
 
 # Run 25's worst paths had weak cells on 700 to 1,600 um of routed wire
 set max_wire_um          500
