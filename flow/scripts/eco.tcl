@@ -393,6 +393,38 @@ proc extracted_misses {} {
 set eco_driver_buffer sg13g2_buf_8
 set eco_setup_moves   sizeup,swap,clone,split
 
+# Drivers on failing setup paths: a logic cell of the smallest strength that
+# drives at least this load with at least this slew, on the extracted wires.
+# Most of the kit's three- and four-input gates have no second strength, so
+# sizing cannot help them (run 28: a nand3_1 at 69 fF and 0.95 ns).
+set eco_path_paths    200
+set eco_path_load_pf  0.030
+set eco_path_slew_ns  0.35
+
+proc slow_path_drivers {} {
+  global eco_path_paths eco_path_load_pf eco_path_slew_ns
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max 0.0 -group_path_count $eco_path_paths \
+    -endpoint_path_count 1 -fields {cap slew fanout} -digits 3
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*\d+\s+(\S+)\s+(\S+)\s+\S+\s+\S+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line \
+          -> load slew inst pin master]} {
+      continue
+    }
+    if {$load < $eco_path_load_pf || $slew < $eco_path_slew_ns || ![string match *_1 $master] ||
+        [string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $inst/$pin]]
+    if {[llength $net] == 1} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 proc buffer_drivers {nets label} {
   global eco_driver_buffer
   set count 0
@@ -412,7 +444,7 @@ proc buffer_drivers {nets label} {
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     incr count
   }
-  puts "eco $label: $count drivers of extracted slew and capacitance misses buffered"
+  puts "eco $label: $count drivers of extracted misses and slow path stages buffered"
 }
 
 # ----------------------------------------------------------------------------
@@ -432,7 +464,7 @@ set saved 1
 for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
   set start [clock seconds]
   set saved 0
-  set misses [extracted_misses]
+  set misses [concat [extracted_misses] [slow_path_drivers]]
   remove_fillers
   set cells [placement_snapshot]
   set nets [net_snapshot]
