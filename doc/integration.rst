@@ -133,9 +133,24 @@ they clear the via stacks from the rails to TopMetal1.
 
 The part runs at 125 C junction for fifteen years. The supply straps and vias are therefore held to 60% of their
 technology LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. The
-supply currents and the drop at 1.25 times peak are given by the sign-off's power and ir checks on the routed design,
-scaled by the block's own IR check (``make check-ir``), and no sign-off run of the two-lane design has reported them
-yet.
+peak is the finest level's warp pass, 70.07 mW at the typical corner, which is 58.4 mA a net at 1.20 V and 73.0 mA
+at 1.25 times peak. The figures of run 28 (release 1.0) at that load are given below. They come from sign-off's power
+and ir checks, scaled by ``make check-ir``, and from ``make check-em``.
+
+.. table:: Supply figures at 1.25 times peak, run 28
+
+   =====  ==================  ===========================================  ====================================
+   Net    Static drop         Largest current in a feed's TopMetal1 strap  Worst layer against the derated limit
+   =====  ==================  ===========================================  ====================================
+   VDD    0.475% (5.70 mV)    9.31 mA at x = 704.72 um                     Metal1 rail, 0.760
+   VSS    0.503% (6.04 mV)    10.02 mA at x = 742.52 um                    Metal1 rail, 0.653
+   =====  ==================  ===========================================  ====================================
+
+The tightest margin is on Metal1 rails beside the feed points: the worst VDD rail lies in the west column next to
+the second VDD feed (695.76, 846.72 um) and the worst VSS rail in the east column (1,712.09, 948.78 um). The check
+reports the worst point of each layer only, so the relaxation lanes in the east half of the spine, which draw the
+largest share of the sweep window, are within these figures but not reported apart. Each MBIST group draws at most
+0.93 of the functional peak of its macro column (east column, groups 0 and 1).
 
 4 Clocks
 ========

@@ -517,9 +517,10 @@ the routing session rewrites the wires and the incremental detailed route then r
 =======
 
 The planned size was about 32,500 placed instances, including the clock tree, repair and hold buffers, and the
-specification's cell ceiling is 65,000. The two-lane design holds 52,073 instances after repair at global routing
-(run 25), of which 39,403 are logic cells and 11,615 buffers. It exceeds the plan for two reasons, and no function
-was cut nor padding added to change that. Each of the fifteen macros keeps its own launch and capture registers at
+specification's cell ceiling is 65,000. The two-lane design holds 55,458 instances after the ECO (run 28), of which
+39,145 are logic cells and 15,258 buffers. It exceeds the plan for three reasons, and no function was cut nor
+padding added to change that. About 2,000 of the buffers split nets longer than 500 um (section 12.4), since run 25's
+worst paths had single-strength drivers on 700 to 1,600 um of routed wire. Each of the fifteen macros keeps its own launch and capture registers at
 its pins (3,329 named wrapper cells in run 25, nearly all registers), because no signal can cross a macro
 vertically. The kit has no full-adder cell, so each multiplier of the warp and coefficient units maps to 800 to 930
 cells. The counts of each synthesis and placement are recorded in ``runs/``.

@@ -39,6 +39,14 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    24   cdb06f2  clock tree, taps at the mouths      -0.003    -0.01     +0.050  68        -    -           -       ``r07_two_lanes.rst``
    25   2b3b3bc  global route, E1 adjustments        -0.493    -1.52     +0.016  0         -    889,626     52,073  ``r07_two_lanes.rst``
    25   ce6faab  detailed route, sign-off checks     -2.295 S  -         fail S  -         4    890,415     52,218  ``r07_two_lanes.rst``
+   25   -        ECO, 3 rounds, no driver step       -0.024 E  -0.02 E   +0.053  -         -    -           -       ``r09_correlation.rst``
+   25   -        ECO, fourth round with driver step  0.000 E   0.00 E    +0.036  -         -    -           -       ``r09_correlation.rst``
+   26   -        global route, fitted model          -2.570    -43.03    -       0         -    910,553     52,324  ``r09_correlation.rst``
+   27   2b58319  global route, two repair rounds     -         -         -       fail      -    -           -       ``r09_correlation.rst``
+   28   627ebe9  global route, one repair round      -0.767    -11.59    +0.050  0         -    985,439     55,307  ``r09_correlation.rst``
+   28   627ebe9  detailed route                      -0.336 E  -1.56 E   -0.004  -         0    -           -       ``r09_correlation.rst``
+   28   4607b48  ECO, round 2 kept                   -0.038 E  -0.04 E   +0.021  -         0    986,997     55,458  ``r09_correlation.rst``
+   28   e174811  final, sign-off                     +0.168 S  -         pass S  -         0    986,997     55,458  ``r09_correlation.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -51,4 +59,10 @@ and ``r02_netlist_simulation.rst`` records the two simulation faults found befor
 overflow comes from a scratch placement of the same flow (47,390 instances); runs 21 to 24 were stopped at or in global routing, and run 23 ran from the
 working tree after commit 9da9095 with the reset and tck trees that commit cdb06f2 holds. Run 25's sign-off figures
 come from its netlist and timing checks run again with ``--only`` after the final stage of commit ce6faab (hold
--0.011 ns at the fast corner); DRC is the detailed router's count after the antenna rounds.
+-0.011 ns at the fast corner); DRC is the detailed router's count after the antenna rounds. E marks the ECO
+stage's own extraction (sign-off's rules, cut resistance and capacitance scale, kit Liberty, slow and fast corners
+loaded together). Run 25's ECO rounds ran on its routed database from the working tree; run 26 is a scratch run of
+the fitted model with a full reroute after repair; run 27, a clean clone of commit 2b58319, stopped in its second
+global-route repair round (GRT-0232); run 28 is a clean clone whose stages up to routing ran on the flow files of commit 627ebe9 and whose ECO
+and later stages ran after the clone moved to the commit shown, which changes no input of an earlier stage (the
+stages' content hashes are unchanged).

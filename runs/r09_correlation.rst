@@ -71,9 +71,49 @@ cut resistance and scale.
    run 25 after ECO round 1 (no driver step)   -0.236       ECO extraction
    run 25 after ECO round 3 (no driver step)   -0.024       ECO extraction
    run 26 global route before repair           -2.380       flow estimate, fitted model
+   run 28 global route before repair           -2.447       flow estimate, fitted model
+   run 28 global route after one repair round  -0.767       flow estimate, fitted model
+   run 28 detailed route (ECO round 0)         -0.336       ECO extraction
+   run 28 ECO round 1                          -0.077       ECO extraction
+   run 28 ECO round 2 (kept)                   -0.038       ECO extraction
+   run 28 ECO round 2, platform Liberty        +0.158       ECO extraction, sign-off's Liberty
+   run 28 final                                +0.168       sign-off
    ==========================================  ===========  ====================================
+
+Sign-off reads the OpenROAD platform's copies of the cell and SRAM Liberty, and the flow reads the kit's. On the
+same parasitics the platform's read 0.13 ns better on run 25 and 0.20 ns better on run 28, so the flow's figure is
+the conservative one.
 
 Run 25's ECO rounds without the driver step left 20 slew pins, two capacitance pins and 20 fanout pins. The slew
 misses were nets that leave a channel and detour around a macro, which ``repair_design`` times on straight Steiner
 trees (a 235 um net out of channel E1 with 280 fF and 4.25 ns of slew). The fanout misses were the 32-load mouth
 buffers and the wire buffers that repair had put on their nets.
+
+4 The ECO rounds of run 28
+==========================
+
+The ECO stage's own table (``build/krill_ofe/reports/eco.rounds``, slow and fast corners together, kit Liberty) is
+given below. Round 3 lost 0.020 ns of setup and was not kept, so ``eco.odb`` holds round 2.
+
+::
+
+   round    wns_ns    tns_ns failing  hold_ns   slew    cap fanout   open seconds
+   0        -0.336     -1.56      10   -0.004      0      0      2      0       0
+   1        -0.077     -0.08       1    0.015      0      0      1      0    1242
+   2        -0.038     -0.04       1    0.021      0      0      1      0     444
+   3        -0.058     -0.06       1    0.031      0      0      1      0     395
+
+Two earlier tries of the stage on the same routed database were stopped. The first kept a round whose setup repair
+had strung 41 ``sg13g2_buf_2`` cells on a warp path (-0.336 to -1.516 ns), because the gain rule counted one cleared
+fanout miss; setup repair now never rebuffers, and a round that loses slack is not kept. The second, without
+rebuffering, reached only -0.281 ns in its first repair, since the worst warp paths run through three- and
+four-input gates that the kit has in one strength; the third adds a strong buffer beside each such driver on a
+failing path.
+
+The detailed router left clock nets open in every ECO round (three in round 1: ``clock_macro_W2``, a ``u_coef.clk``
+leaf and an ``E2`` tap net) and reported no violation. The stage finds them from the extracted SPEF, whose resistor
+network does not join their pins, and routes them again.
+
+Sign-off of run 28 finds one electrical miss that the ECO's extraction read under the limit: flow bank 5's
+``A_DOUT[18]`` at 64.04 fF against 64 fF at the slow corner. Its capture register stands 189 um along channel E1
+from the pin (x = 2,071 against 1,882 um), so the macro drives the whole channel wire.

@@ -9,7 +9,7 @@ chip's IEEE 1149.1 TAP.
 
 ![Routed krill_ofe](runs/route.png)
 
-The picture is the routed two-lane design of run 25 (`make route-picture`): frame and coefficient memories in the
+The picture is the routed two-lane design of run 28 (`make route-picture`): frame and coefficient memories in the
 west column, the flow memories in the east column, logic in the spine, each macro's launch and capture registers in
 the channel that its pins face, Metal5 (green) over the macros and TopMetal1 supply straps (gold). The two-lane
 placement of run 24 is in `runs/place.png`.
@@ -17,21 +17,22 @@ placement of run 24 is in `runs/place.png`.
 ## Status
 
 The design is **not signed off**. It is built with two lanes from commit dc91f33, as the requirements allow when
-the trial synthesis needs them: with four lanes the first routed database held 63,001 instances (run 19), near the
-65,000 ceiling; with two it holds 52,218 after routing (run 25), and the limit becomes 19,000 cycles a tile pair.
+the trial synthesis needs them, and the limit is 19,000 cycles a tile pair.
 
-Run 25 (commit 2b3b3bc, final netlist from commit ce6faab's final stage) is the first two-lane run through detailed
-routing. Its complete `signoff run signoff/krill_ofe.toml` ended **SIGNOFF FAIL** (15 passed). It ran on the final
-netlist before the net renaming, so every check that reads the netlist stopped on one net and buffer of one name;
-among the rest, DRC passes (the kit's deck finds nothing in the GDS, 2,356 s), and so do goals (tile cycles and die
-area), faults, sdc, constrained, exceptions, corners, macros, grid, placement, bench, coverage and mutants. The
-netlist and timing checks were run again with `--only` in `build/signoff/krill_ofe_r25` after the renaming, and
-their verdict is **SIGNOFF FAIL** as well. Passed there: equiv, gatesim (18 of 18), crossings, parasitics,
-power (61.3 mW), ir (0.350%). rtl and structure now pass in every item and fail only because their old rows in
-`signoff/pending` matched nothing; those rows are gone. Failed or open: setup (-2.295 ns), hold (-0.011 ns at the
-fast corner), electrical, one clock-slew pin, one antenna net, one VDD short (routing and LVS). Each miss is a row of
-`signoff/pending` with its figure. The four-lane run 19 (commit 8e09aaf) is recorded in `runs/r06_first_signoff.rst`,
-the two-lane runs in `runs/r07_two_lanes.rst`.
+**Release 1.0** is commit e174811. Its figures come from run 28: `make signoff` in a clean clone, whose stages up to
+detailed routing ran on the flow files of commit 627ebe9 and whose ECO and later stages ran after the clone had moved
+to commit 4607b48 and then e174811 (neither changes an input of an earlier stage; `runs/README.rst` says how).
+Run 28's complete `signoff run` passes every check on the design except one: flow bank 5's `A_DOUT[18]` carries
+64.04 fF against its 64 fF limit at the slow corner (electrical). Setup (+0.169 ns), hold (+0.057 ns at the fast
+corner), clocks, antenna, routing, LVS, DRC (the kit's deck, 1,608 s), IR, power (70.07 mW in the warp window), equivalence, gate-level simulation, rtl, structure,
+bench, coverage and mutants pass. That run read the pending list of run 25, whose rows for setup, hold, clock slew,
+antenna, routing and LVS no longer matched a failure, so its verdict is **SIGNOFF FAIL**; `signoff/pending` now
+holds only the capacitance miss and the record. The record run (`signoff run --record`) and the release run (`--release`) on the
+release commit are listed under Open items with their state.
+
+Run 28 is the first run with the wire model fitted to sign-off's extraction and the ECO stage after detailed
+routing (`runs/r09_correlation.rst`). Run 25's flow had read -0.493 ns where sign-off read -2.295 ns; run 28's
+routed database read -0.336 ns on the ECO's extraction before repair, and sign-off reads +0.169 ns after it.
 
 **RTL freeze** is declared again at commit dc91f33, which sets two lanes. The outline is fixed from it at 53.0%
 starting utilization: a 3:2 die of 2,458.08 x 1,640.52 um (4,032,548 um2), derived in the Specification, section 9.
@@ -42,37 +43,45 @@ and the commit it came from.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | -2.295 ns, 335 endpoints, func and mbist (sign-off, extracted); shift passes | run 25 sign-off `--only`, commit ce6faab |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | -0.011 ns at the fast corner, one input path; slow +0.108 ns | run 25 sign-off `--only`, commit ce6faab |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.357 ns at global route (flow estimate); `make check-insertion` not yet run on two lanes | run 25 grt stage, commit 2b3b3bc |
-| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | sdc, constrained and exceptions pass | run 25 sign-off, commit ce6faab |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.350% at the peak (sign-off ir passes); `make check-ir` not yet run on two lanes | run 25 sign-off `--only`, commit ce6faab |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | sweep window's current map: worst VSS Metal1 rail at 0.593 of the derated limit (four lanes: 1.447); the warp pass's map not yet judged | `scripts/check_em.py` on run 25, commit ce6faab |
-| MBIST load by macro column | <= functional peak of the column | at most 0.93 (east column, groups 0 and 1) | `make power-windows` and `scripts/check_em.py` on run 25 |
-| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | `signoff run --only bench`, commit 9da9095 |
-| Bench, coverage, mutants | sign-off bars | bench 13/13; coverage 99.4% lines, 98.8% branches; mutants 26 of 30 and 16 of 20 | `signoff run --only bench,coverage,mutants`, commit 9da9095 |
-| Die area | 4,000,000 to 4,080,000 um2 | 4,032,548 um2 | floorplan stage, run 25, commit 2b3b3bc |
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.169 ns (func and mbist), shift passes | run 28 sign-off, commit e174811 |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.057 ns at the fast corner, +0.215 ns at the slow | run 28 sign-off, commit e174811 |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.335 ns at the slow corner and 1.114 ns at the fast, every mode, on sign-off's SPEF | `make check-insertion`, run 28 |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | sdc, constrained, exceptions and clocks (port skew) pass | run 28 sign-off, commit e174811 |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% (VSS) and 0.380% (VDD) at the peak, against 1.6% (sign-off ir); 0.503% and 0.475% at 1.25 x peak | run 28 sign-off and `make check-ir` |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 rail at 0.760 of the derated limit, worst via TopVia1 at 0.508, in the warp window (the larger peak, 70.07 mW) | `make check-em`, run 28 |
+| MBIST load by macro column | <= functional peak of the column | at most 0.93 (east column, groups 0 and 1), against the sweep window's 23.2 mW there | `make power-windows` and `make check-em`, run 28 |
+| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | run 28 sign-off (bench), commit e174811 |
+| Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | run 28 sign-off, commit e174811 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | one pin over: `A_DOUT[18]` of flow bank 5, 64.04 fF against 64 at the slow corner | run 28 sign-off, commit e174811 |
+| Die area | 4,000,000 to 4,080,000 um2 | 4,032,548 um2 | floorplan stage, run 28 |
 
-Sizes: 39,548 logic cells and 52,218 instances after routing (run 25). The plan estimated 32,500; the
-Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst` the lane decision.
+Sizes: 39,145 logic cells and 55,458 instances after the ECO (run 28), cell area 986,997 um2, 59.5% of the core. The
+plan estimated 32,500; the Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst` the lane
+decision.
 
 ## Open items
 
-- Repair after detailed routing as a scripted ECO stage (`flow/scripts/eco.tcl`) is not in the flow yet. Run 25's
-  setup miss comes from single-strength cells driving long routed wires, which the flow's estimate (-0.498 ns) did not
-  show; a trial ECO on run 19's database read -1.654 ns on extracted parasitics against sign-off's -1.619 ns. In
-  that trial, extracting parasitics in the same session rewrote the routed wires, and the incremental detailed
-  route then rejected them, so the extraction must run in a session of its own on a written copy of the database.
-- LVS and routing fail on one VDD short that the last detailed route left (run 25); `runs/signoff.csv` (record)
-  has no row yet, since no run may be recorded before it passes.
-- The warp pass draws more than the sweeps (68.85 against 61.26 mW, run 25), so sign-off's power window is now the
-  warp pass; its IR and EM figures come with the next sign-off run. The other own checks have not run on run 25.
-- `make check-mbist-netlist` (every MBIST group on the routed netlist with SDF, `runs/r08_mbist_netlist.rst`) passes
-  on run 25 at the slow and fast corners with its own extraction; it has not yet run with sign-off's SPEF of the
-  same database.
-- The hand-off views were rebuilt from run 25's renamed final database, and their Liberty, LEF and netlist pin lists
-  agree (`runs/r07_two_lanes.rst`, section 8); their SDC have not been read back on the sign-off netlist.
-- Release 1.0 has not been made: `make signoff` has not yet run end to end from one clean checkout.
+- Electrical: flow bank 5's `A_DOUT[18]` at 64.04 fF against 64 fF at the slow corner (run 28 sign-off). Its
+  capture register stands 189 um along channel E1 from the pin, and the ECO's own extraction read the net just under
+  the limit, so the ECO left it. The ECO stage in the working tree buffers macro outputs from 58 fF; it is being
+  tried on a scratch copy of run 28's routed database and is not part of release 1.0.
+- Record and release: `runs/signoff.csv` has no row yet. The record run on commit e174811 is in progress; the release
+  run follows it, and with the capacitance miss pending it cannot pass.
+- Mutants: sign-off's mutant check passes, but its notes list seven survivors (in `ofe_mbist`, `krill_ofe`,
+  `ofe_memories`, `ofe_sram_256x64`, `ofe_seq`, `ofe_sram_512x64` and `ofe_pyramid`), which have no better test yet.
+- The rtl check rests one of 23,936 compare points (`u_warp.px_sample_cross[26]`) on 20,000 random cycles, not a
+  proof, and compares with `scan_en` = 0 only.
+- The flow's own reports after detailed routing (`final.summary`, -0.677 ns) come from a global-route estimate on the
+  routed database and are not timing figures; the ECO's table and sign-off are.
+- One clock buffer, `clock_gates_E11004`, drives nine clock gates against the Liberty fanout of 8. Sign-off's
+  electrical check does not judge clock nets, and the ECO leaves them alone; the fix belongs in the clock-tree
+  script.
+- The detailed router leaves clock nets open in ECO rounds without reporting a violation; the ECO finds them in the
+  extracted SPEF and routes them again (three in run 28's first round).
+- The Liberty views write VDD and VSS as plain input pins, not as supply pins.
+- Own checks of run 28 (`make own-checks` inside `make signoff`): check-insertion, check-em,
+  check-ir, check-scan-shift, check-four-state and check-outline pass; check-mbist-netlist and check-views are
+  running.
 
 ## Layout of the repository
 
@@ -102,12 +111,14 @@ Python 3 runs the model.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
-| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the previous stage's database (`grt`: global route, repair, antennas; `route`: fill, detailed route) |
-| `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF, Liberty at the slow, typical and fast corners, SDC per mode, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later stages, each from the previous stage's database (`grt`: global route, repair, antennas; `route`: fill, detailed route, antenna rounds; `eco`: repair rounds on extracted parasitics) |
+| `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF and Liberty at the slow, typical and fast corners, SDC per mode, GDS and both netlists |
+| `make check-views` | the views read back: pin lists, each mode's SDC on the sign-off netlist, SPEF corners |
 | `make signoff` | every stage to the GDS and the views, then `signoff run`, the power of the warp and MBIST windows (`make power-windows`) and the project's own checks (`make own-checks`) |
 | `make power-windows` | power of the final database in the finest level's warp pass and in each MBIST group's run (`signoff/krill_ofe_power.toml`) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/krill_ofe.toml` | the sign-off |
 | `python3 model/cases.py` | regenerates the test vectors and `runs/model_epe.txt` |
+| `python3 scripts/fit_parasitics.py DEF SPEF` | fits the wire model per layer to an extracted SPEF (`runs/r09_correlation.rst`) |
 
 `build/` is the build folder; it can be a link to a folder outside the checkout.
