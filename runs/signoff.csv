@@ -1,0 +1,33 @@
+name,figure,value
+krill_ofe,bench_load_cycles,514
+krill_ofe,bench_mbist0_from_ns,4752
+krill_ofe,bench_mbist0_to_ns,93666
+krill_ofe,bench_mbist1_from_ns,258151
+krill_ofe,bench_mbist1_to_ns,347065
+krill_ofe,bench_mbist2_from_ns,1.92725e+06
+krill_ofe,bench_mbist2_to_ns,2.01617e+06
+krill_ofe,bench_mbist3_from_ns,643557
+krill_ofe,bench_mbist3_to_ns,687935
+krill_ofe,bench_output_cycles,1031
+krill_ofe,bench_pair_cycles,18473
+krill_ofe,bench_peak_from_ns,573762
+krill_ofe,bench_peak_to_ns,609793
+krill_ofe,bench_pyramid_cycles,407
+krill_ofe,bench_sweep_cycles,11016
+krill_ofe,bench_tile_cycles,17552
+krill_ofe,bench_warp_cycles,5472
+krill_ofe,bench_warp_from_ns,555807
+krill_ofe,bench_warp_to_ns,573752
+krill_ofe,cell_area_um2,986997
+krill_ofe,core_area_um2,3.99984e+06
+krill_ofe,die_area_um2,4.03253e+06
+krill_ofe,excepted_endpoints,13732
+krill_ofe,exceptions,30
+krill_ofe,hold_slack_ns,0.05661
+krill_ofe,max_delays_ns,78.695
+krill_ofe,period_ns,8.695
+krill_ofe,power_mw,70.0662
+krill_ofe,setup_slack_ns,0.168467
+krill_ofe,synth_cells,49129
+krill_ofe,timed_endpoints,65533
+krill_ofe,wire_length_um,5.03717e+06
