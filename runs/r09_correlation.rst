@@ -117,3 +117,24 @@ network does not join their pins, and routes them again.
 Sign-off of run 28 finds one electrical miss that the ECO's extraction read under the limit: flow bank 5's
 ``A_DOUT[18]`` at 64.04 fF against 64 fF at the slow corner. Its capture register stands 189 um along channel E1
 from the pin (x = 2,071 against 1,882 um), so the macro drives the whole channel wire.
+
+5 Macro outputs after release 1.0
+=================================
+
+The ECO stage after release 1.0 also buffers every macro output whose extracted load reaches 58 fF, beside the
+macro pin. It was run from run 28's routed database in a scratch copy at four threads (run 28 ran at eight), then
+the final stage, and ``signoff run --only electrical,slack`` on the result. Eight macro outputs were buffered in the
+first round. Its table is given below, and round 2 was kept.
+
+::
+
+   round    wns_ns    tns_ns failing  hold_ns   slew    cap fanout   open seconds
+   0        -0.336     -1.56      10   -0.004      0      0      2      0       0
+   1        -0.083     -0.09       3    0.016      0      0      1      0    1658
+   2        -0.034     -0.03       1    0.011      0      0      1      0     570
+   3        -0.054     -0.05       1    0.026      0      0      1      0     589
+
+Sign-off's electrical check then passes every item (its only failure was the pending row of the capacitance miss,
+which no longer matched), with the worst macro output at 57.59 fF against 64, and slack passes all 60 items
+(setup +0.172 ns, hold +0.045 ns). No complete sign-off run has been made on that database, so it is not a
+release.

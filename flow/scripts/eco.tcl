@@ -425,6 +425,41 @@ proc slow_path_drivers {} {
   return [dict values $nets]
 }
 
+# Macro outputs near their limit
+# Run 28's sign-off found flow bank 5's A_DOUT[18] at 64.04 fF against 64,
+# where this extraction read it just under, so a macro output is buffered
+# from a share of its limit.
+set eco_macro_load_pf 0.058
+
+proc macro_output_misses {} {
+  global eco_macro_load_pf
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set sta_net [get_nets -quiet [$net getName]]
+      if {[llength $sta_net] != 1} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name $sta_net]
+      set text [sta::redirect_string_end]
+      set line [lindex [regexp -all -inline -line {Total capacitance:.*$} $text] 0]
+      set values [regexp -all -inline {[0-9.]+(?:e-?[0-9]+)?} $line]
+      if {[llength $values] > 0 && [tcl::mathfunc::max {*}$values] >= $eco_macro_load_pf} {
+        lappend nets $sta_net
+      }
+    }
+  }
+  return $nets
+}
+
 proc buffer_drivers {nets label} {
   global eco_driver_buffer
   set count 0
@@ -435,10 +470,8 @@ proc buffer_drivers {nets label} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [box_center_um [$inst getBBox]] x y
+    set iterm [$inst findITerm [lindex [split [get_full_name $driver] /] end]]
+    lassign [iterm_point $iterm] x y
     set name eco_drive_${label}_$count
     insert_buffer -net $net -load_pins $loads -buffer_cell $eco_driver_buffer \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
@@ -464,7 +497,7 @@ set saved 1
 for {set round 1} {$round <= $eco_rounds && ![closed $best]} {incr round} {
   set start [clock seconds]
   set saved 0
-  set misses [concat [extracted_misses] [slow_path_drivers]]
+  set misses [concat [extracted_misses] [slow_path_drivers] [macro_output_misses]]
   remove_fillers
   set cells [placement_snapshot]
   set nets [net_snapshot]
