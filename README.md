@@ -33,7 +33,9 @@ gate-level simulation, rtl, structure, crossings, goals, faults, bench, coverage
 inside `make signoff` read the pending list of run 25, whose rows for setup, hold, clock slew, antenna, routing and
 LVS no longer matched a failure, so its verdict is **SIGNOFF FAIL** (23 passed). The record run, with the pending
 list of run 28, ended with 28 passed, electrical open and record failed only on its own pending row, which the
-record answers. The release run on c483949 is in progress at the time of this commit.
+record answers. The release run on c483949 ended **SIGNOFF FAIL** with 29 passed and electrical failed on
+that one pin; its record check compared all 34 figures with `runs/signoff.csv` and passed. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed 3 of 3 on c483949 in 8.7 minutes.
 
 The project's own checks inside run 28's `make signoff` pass, 8 of 8: check-insertion (2.335 ns), check-em
 (0.760 of the derated limit), check-ir (0.503% at 1.25 times peak), check-scan-shift (8 chains, 6,621 flops),
@@ -81,8 +83,8 @@ decision.
   the limit, so the ECO of release 1.0 left it. Commit aa5f2c8 buffers macro outputs from 58 fF, and on a scratch
   copy of run 28's routed database sign-off's electrical check then passes; a complete `make signoff` with it, and
   a release from it, have not been made.
-- Release: with the capacitance miss pending, the release run (`--release`, which fails on any open item) cannot
-  pass.
+- Release: release 1.0's run with `--release`, which fails on any open item, ended SIGNOFF FAIL on the capacitance
+  miss alone (29 passed).
 - Mutants: sign-off's mutant check passes, but its notes list seven survivors (in `ofe_mbist`, `krill_ofe`,
   `ofe_memories`, `ofe_sram_256x64`, `ofe_seq`, `ofe_sram_512x64` and `ofe_pyramid`), which have no better test yet.
 - The rtl check rests one of 23,936 compare points (`u_warp.px_sample_cross[26]`) on 20,000 random cycles, not a
