@@ -415,7 +415,9 @@ LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% 
 scales with load current, so the sign-off limit on the drop at the peak itself is 2% / 1.25 = 1.6%. The peak load is
 the larger of two windows of the sustained workload: the last four sweeps after the finest level's second warp
 pass, and that warp pass itself. With two lanes the warp and coefficient units outweigh the lanes, and the warp pass
-drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
+drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. In release 1.0
+(run 28) the warp pass draws 70.07 mW and the sweeps 62.85 mW, the drop at 1.25 times peak is 0.503%, and the worst
+supply layer is a VDD Metal1 rail beside a feed at 0.760 of its derated limit. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
 section 8 are sized by macro operations a cycle against the sweeps and the warp passes, and the rule is judged on the
 MBIST power of the final netlist by column.
 
@@ -432,7 +434,9 @@ register tap at the mouth of each channel that the gate serves and a macro tap f
 pins, so that the gated tree starts at the channel as the main tree does.
 
 The insertion delay is held to at most 3.0 ns at every flop and macro clock pin in every mode and corner, to balance
-with the ISP and DMA neighbours. The planned insertion delay is 2.2 ns at the slow corner.
+with the ISP and DMA neighbours. The planned insertion delay is 2.2 ns at the slow corner. In release 1.0 (run 28)
+the largest insertion delay is 2.335 ns at the slow corner and 1.114 ns at the fast one, and the largest clock slew
+at the typical corner is 88.8 ps against 150.
 
 12 Timing budgets
 =================
