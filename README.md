@@ -86,7 +86,13 @@ decision.
 - Release: release 1.0's run with `--release`, which fails on any open item, ended SIGNOFF FAIL on the capacitance
   miss alone (29 passed).
 - Mutants: sign-off's mutant check passes, but its notes list seven survivors (in `ofe_mbist`, `krill_ofe`,
-  `ofe_memories`, `ofe_sram_256x64`, `ofe_seq`, `ofe_sram_512x64` and `ofe_pyramid`), which have no better test yet.
+  `ofe_memories`, `ofe_sram_256x64`, `ofe_seq`, `ofe_sram_512x64` and `ofe_pyramid`), which have no better test.
+  Four of them change clock gating (a BIST group gate, the warp and MBIST gates left open) and one adds four unused
+  frame-1 reads a pyramid build; testbench checks on the gate enables and the read count failed on each of these
+  mutants when the bench was built from the RTL, but sign-off builds mutant benches against a flat netlist, in which
+  no name inside the design exists, so those checks cannot be used. The two memory-window survivors cannot be reached
+  from the ports, since functional enables are never high within that window. By reading the RTL (not a proof),
+  none of the seven changes what the ports show.
 - The rtl check rests one of 23,936 compare points (`u_warp.px_sample_cross[26]`) on 20,000 random cycles, not a
   proof, and compares with `scan_en` = 0 only.
 - The flow's own reports after detailed routing (`final.summary`, -0.677 ns) come from a global-route estimate on the
