@@ -163,3 +163,20 @@ electrical item fails, and the record check compared the run's figures with ``ru
    SIGNOFF FAIL krill_ofe (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 3 of 3 on the same commit in 8.7 minutes.
+
+4 Run 29, after the release
+===========================
+
+Run 29 copied run 28's clone, moved it to commit e2130ca, whose ECO stage also buffers macro outputs from 58 fF, and
+ran ``make final views``, which reran the ECO, final and view stages from run 28's routed database at eight
+threads, then ``signoff run signoff/krill_ofe.toml`` with its own output folder. Its ECO table equals the scratch
+run's of ``r09_correlation.rst``, section 5. The sign-off ended as follows.
+
+::
+
+   FAIL  electrical   28 of 29 items passed, 96 s
+           fail pending/capacitance/*: nothing fails under the pending row krill_ofe:electrical:capacitance/*: remove the row
+   SIGNOFF FAIL krill_ofe (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels
+
+Setup is +0.172 ns and hold +0.045 ns, and DRC, LVS and every other check pass. The own checks, a record and a
+release run were not made on run 29.

@@ -43,9 +43,12 @@ check-four-state, check-outline, check-mbist-netlist (all four groups through th
 SDF at the slow and fast corners) and check-views (12 items). `make power-windows` measured 70.07 mW in the warp
 pass, 62.85 mW in the sweeps and 42.56 to 50.35 mW in the four MBIST groups.
 
-The ECO stage after release 1.0 (commit aa5f2c8) also buffers macro outputs near their capacitance limit. On a
-scratch copy of run 28's routed database sign-off's electrical and slack checks then pass every item
-(`runs/r09_correlation.rst`, section 5); no complete sign-off run has been made with it.
+The ECO stage after release 1.0 (commit aa5f2c8) also buffers macro outputs near their capacitance limit. Run 29
+took a copy of run 28's clone, moved it to commit e2130ca and ran `make final views` (the ECO and every later stage
+again, from run 28's routed database) and a complete `signoff run`. It ended with 29 passed and electrical failed
+only on the pending row of the capacitance miss, which no longer matched anything: setup +0.172 ns, hold +0.045 ns,
+DRC, LVS and every other check pass. The pending list (`signoff/pending`) is therefore removed after the release. Run 29 is not a clean
+`make signoff`, and neither its own checks nor a record or release run were made, so it is not a release.
 
 Run 28 is the first run with the wire model fitted to sign-off's extraction and the ECO stage after detailed
 routing (`runs/r09_correlation.rst`). Run 25's flow had read -0.493 ns where sign-off read -2.295 ns; run 28's
@@ -80,9 +83,9 @@ decision.
 
 - Electrical: flow bank 5's `A_DOUT[18]` at 64.04 fF against 64 fF at the slow corner (run 28 sign-off). Its
   capture register stands 189 um along channel E1 from the pin, and the ECO's own extraction read the net just under
-  the limit, so the ECO of release 1.0 left it. Commit aa5f2c8 buffers macro outputs from 58 fF, and on a scratch
-  copy of run 28's routed database sign-off's electrical check then passes; a complete `make signoff` with it, and
-  a release from it, have not been made.
+  the limit, so the ECO of release 1.0 left it. Commit aa5f2c8 buffers macro outputs from 58 fF, and run 29's
+  complete sign-off run then passes electrical; a clean `make signoff` with it, its own checks, and a record and
+  release from it have not been made.
 - Release: release 1.0's run with `--release`, which fails on any open item, ended SIGNOFF FAIL on the capacitance
   miss alone (29 passed).
 - Mutants: sign-off's mutant check passes, but its notes list seven survivors (in `ofe_mbist`, `krill_ofe`,
