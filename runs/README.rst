@@ -47,6 +47,7 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    28   627ebe9  detailed route                      -0.336 E  -1.56 E   -0.004  -         0    -           -       ``r09_correlation.rst``
    28   4607b48  ECO, round 2 kept                   -0.038 E  -0.04 E   +0.021  -         0    986,997     55,458  ``r09_correlation.rst``
    28   e174811  final, sign-off                     +0.168 S  -         pass S  -         0    986,997     55,458  ``r09_correlation.rst``
+   29   e2130ca  ECO again, sign-off                 +0.172 S  -         pass S  -         0    987,190     -       ``r10_release.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -65,4 +66,5 @@ loaded together). Run 25's ECO rounds ran on its routed database from the workin
 the fitted model with a full reroute after repair; run 27, a clean clone of commit 2b58319, stopped in its second
 global-route repair round (GRT-0232); run 28 is a clean clone whose stages up to routing ran on the flow files of commit 627ebe9 and whose ECO
 and later stages ran after the clone moved to the commit shown, which changes no input of an earlier stage (the
-stages' content hashes are unchanged).
+stages' content hashes are unchanged). Run 29 reran the ECO and later stages of a copy of run 28's clone
+at commit e2130ca.
