@@ -67,7 +67,17 @@ if {$view in {slow typ fast}} {
   read_db $build_dir/final.odb
   read_timing_views $view
   set ::clock_tree_built 1
-  read_sdc constraints/${design_name}_func.sdc
+  # Without the input driving cell: write_timing_model counts the clock
+  # port's driver into every arc.
+  set source [open constraints/${design_name}_func.sdc]
+  set lines  [split [read $source] \n]
+  close $source
+  set model_sdc $build_dir/${design_name}_${view}_model.sdc
+  set target [open $model_sdc w]
+  puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+  close $target
+  read_sdc $model_sdc
+  file delete $model_sdc
   read_spef $view_dir/${design_name}_$view.spef
   write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
     $view_dir/${design_name}_$view.lib
