@@ -18,16 +18,16 @@ krill_ofe,bench_tile_cycles,17552
 krill_ofe,bench_warp_cycles,5472
 krill_ofe,bench_warp_from_ns,555807
 krill_ofe,bench_warp_to_ns,573752
-krill_ofe,cell_area_um2,986997
+krill_ofe,cell_area_um2,987186
 krill_ofe,core_area_um2,3.99984e+06
 krill_ofe,die_area_um2,4.03253e+06
 krill_ofe,excepted_endpoints,13732
 krill_ofe,exceptions,30
-krill_ofe,hold_slack_ns,0.05661
+krill_ofe,hold_slack_ns,0.044668
 krill_ofe,max_delays_ns,78.695
 krill_ofe,period_ns,8.695
-krill_ofe,power_mw,70.0662
-krill_ofe,setup_slack_ns,0.168467
+krill_ofe,power_mw,70.0674
+krill_ofe,setup_slack_ns,0.172329
 krill_ofe,synth_cells,49129
 krill_ofe,timed_endpoints,65533
-krill_ofe,wire_length_um,5.03717e+06
+krill_ofe,wire_length_um,5.03719e+06
