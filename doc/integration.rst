@@ -134,10 +134,10 @@ they clear the via stacks from the rails to TopMetal1.
 The part runs at 125 C junction for fifteen years. The supply straps and vias are therefore held to 60% of their
 technology LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. The
 peak is the finest level's warp pass, 70.07 mW at the typical corner, which is 58.4 mA a net at 1.20 V and 73.0 mA
-at 1.25 times peak. The figures of run 28 (release 1.0) at that load are given below. They come from sign-off's power
+at 1.25 times peak. The figures of run 30 (release 1.1) at that load are given below. They come from sign-off's power
 and ir checks, scaled by ``make check-ir``, and from ``make check-em``.
 
-.. table:: Supply figures at 1.25 times peak, run 28
+.. table:: Supply figures at 1.25 times peak, run 30
 
    =====  ==================  ===========================================  ====================================
    Net    Static drop         Largest current in a feed's TopMetal1 strap  Worst layer against the derated limit

@@ -415,8 +415,8 @@ LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% 
 scales with load current, so the sign-off limit on the drop at the peak itself is 2% / 1.25 = 1.6%. The peak load is
 the larger of two windows of the sustained workload: the last four sweeps after the finest level's second warp
 pass, and that warp pass itself. With two lanes the warp and coefficient units outweigh the lanes, and the warp pass
-drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. In release 1.0
-(run 28) the warp pass draws 70.07 mW and the sweeps 62.85 mW, the drop at 1.25 times peak is 0.503%, and the worst
+drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. In release 1.1
+(run 30) the warp pass draws 70.07 mW and the sweeps 62.86 mW, the drop at 1.25 times peak is 0.503%, and the worst
 supply layer is a VDD Metal1 rail beside a feed at 0.760 of its derated limit. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
 section 8 are sized by macro operations a cycle against the sweeps and the warp passes, and the rule is judged on the
 MBIST power of the final netlist by column.
@@ -434,8 +434,8 @@ register tap at the mouth of each channel that the gate serves and a macro tap f
 pins, so that the gated tree starts at the channel as the main tree does.
 
 The insertion delay is held to at most 3.0 ns at every flop and macro clock pin in every mode and corner, to balance
-with the ISP and DMA neighbours. The planned insertion delay is 2.2 ns at the slow corner. In release 1.0 (run 28)
-the largest insertion delay is 2.335 ns at the slow corner and 1.114 ns at the fast one, and the largest clock slew
+with the ISP and DMA neighbours. The planned insertion delay is 2.2 ns at the slow corner. In release 1.1 (run 30)
+the largest insertion delay is 2.328 ns at the slow corner and 1.109 ns at the fast one, and the largest clock slew
 at the typical corner is 88.8 ps against 150.
 
 12 Timing budgets
@@ -521,8 +521,8 @@ the routing session rewrites the wires and the incremental detailed route then r
 =======
 
 The planned size was about 32,500 placed instances, including the clock tree, repair and hold buffers, and the
-specification's cell ceiling is 65,000. The two-lane design holds 55,458 instances after the ECO (run 28), of which
-39,145 are logic cells and 15,258 buffers. It exceeds the plan for three reasons, and no function was cut nor
+specification's cell ceiling is 65,000. The two-lane design holds 55,466 instances after the ECO (run 30), of which
+39,145 are logic cells and 15,266 buffers. It exceeds the plan for three reasons, and no function was cut nor
 padding added to change that. About 2,000 of the buffers split nets longer than 500 um (section 12.4), since run 25's
 worst paths had single-strength drivers on 700 to 1,600 um of routed wire. Each of the fifteen macros keeps its own launch and capture registers at
 its pins (3,329 named wrapper cells in run 25, nearly all registers), because no signal can cross a macro

@@ -48,6 +48,9 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    28   4607b48  ECO, round 2 kept                   -0.038 E  -0.04 E   +0.021  -         0    986,997     55,458  ``r09_correlation.rst``
    28   e174811  final, sign-off                     +0.168 S  -         pass S  -         0    986,997     55,458  ``r09_correlation.rst``
    29   e2130ca  ECO again, sign-off                 +0.172 S  -         pass S  -         0    987,190     -       ``r10_release.rst``
+   30   74f1ef5  global route, one repair round      -0.767    -11.59    +0.050  0         -    985,439     55,307  ``r11_release.rst``
+   30   74f1ef5  ECO, round 2 kept                   -0.034 E  -0.03 E   +0.011  -         0    987,186     55,466  ``r11_release.rst``
+   30   74f1ef5  final, sign-off                     +0.172 S  -         pass S  -         0    987,186     55,466  ``r11_release.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -67,4 +70,5 @@ the fitted model with a full reroute after repair; run 27, a clean clone of comm
 global-route repair round (GRT-0232); run 28 is a clean clone whose stages up to routing ran on the flow files of commit 627ebe9 and whose ECO
 and later stages ran after the clone moved to the commit shown, which changes no input of an earlier stage (the
 stages' content hashes are unchanged). Run 29 reran the ECO and later stages of a copy of run 28's clone
-at commit e2130ca.
+at commit e2130ca. Run 30 is ``make signoff`` in a clean clone of commit 74f1ef5, every stage from an empty build folder;
+its verdict is SIGNOFF PASS, and its record and release runs were made on commit 9feec41, which adds only the record.
