@@ -65,8 +65,8 @@ The table gives each finding with its failing case, severity, fix and coverage.
      - moderate
      - Three groups: flow copy 0 with frame 1 and coefficient bank 0; copy 1 with coefficient bank 1 and frame-2
        banks 0 and 1; frame-2 banks 2 and 3.
-     - MBIST power by macro column on the final netlist against the functional peak (open until the first full
-       sign-off run)
+     - MBIST power by macro column on the final netlist against the functional peak: ``make power-windows`` and
+       ``make check-em``, run 30, at most 0.93 of the column's peak
    * - 6
      - Frame 1's last pyramid word is written about 4 cycles after its last read and the first output beat leaves
        about 4 cycles after its read, so 400 and 1,024 cycles are not ceilings.
@@ -92,8 +92,9 @@ The table gives each finding with its failing case, severity, fix and coverage.
      - moderate
      - Macro clock pins about 0.5 ns ahead of their registers; hold padding counted in the estimate. Every wrapper
        register is reset from the core reset, so no tie cells are needed on them.
-     - cell counts of synthesis and placement in the runs table; macro-input hold after the clock tree (open until
-       the clock tree is built)
+     - cell counts of synthesis and placement in the runs table; macro-input hold on the routed design: sign-off's
+       slack check, run 30: hold +0.215 ns at the slow corner, worst on a flow-bank data input, and
+       +0.045 ns at the fast corner over all endpoints
    * - 10
      - A group passes and done is 1 in both domains. The tester writes run 0 and then 1 and stops TCK during the test.
        The core clears done at the start and sets it again later, TCK sees no edge in between, so the old pass bits

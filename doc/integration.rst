@@ -373,4 +373,6 @@ name the design and carry its corner's scale.
 8 Sign-off status
 =================
 
-The block is not signed off. Its open items are listed in the README, section Open items.
+The block is signed off in release 1.1 (commit 9feec41): its release run ended SIGNOFF PASS with 30 checks passed,
+on the database of run 30, one ``make signoff`` from an empty build folder. The weaknesses that remain are listed in
+the README, section Open items.
