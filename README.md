@@ -26,7 +26,8 @@ every stage from synthesis to the GDS and the hand-off views at eight threads (3
 sign-off run, the power windows and the project's own checks (`runs/r11_release.rst`). The sign-off run inside it
 ended **SIGNOFF PASS** (30 passed; its record check compared 34 figures with release 1.0's record). The record run
 (`signoff run --record`, SIGNOFF PASS) on the same database wrote `runs/signoff.csv`, which commit 9feec41 adds; that
-commit changes nothing else. The locked limits in this checkout equal the lock (`signoff lock`: LOCK PASS).
+commit changes nothing else. The locked limits in this checkout equal the lock (`signoff lock`: LOCK PASS). CI (`.ci/run` in a fresh clone with
+an empty HOME) passed 3 of 3 on commit 8ba2aa1 in 8.5 minutes.
 
 The project's own checks inside run 30's `make signoff` pass, 8 of 8: check-insertion (2.328 ns), check-em
 (0.760 of the derated limit), check-ir (0.503% at 1.25 times peak), check-scan-shift (8 chains, 6,621 flops),
