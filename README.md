@@ -22,12 +22,12 @@ It is built with two lanes from commit dc91f33, as the requirements allow when t
 the limit is 19,000 cycles a tile pair.
 
 Its figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 with an empty build folder:
-every stage from synthesis to the GDS and the hand-off views at eight threads (3 h 44 min in all), then the
-sign-off run, the power windows and the project's own checks (`runs/r11_release.rst`). The sign-off run inside it
+every stage from synthesis to the GDS and the hand-off views at eight threads (2 h 0 min), then the sign-off run,
+the power windows and the project's own checks, 3 h 44 min in all (`runs/r11_release.rst`). The sign-off run inside it
 ended **SIGNOFF PASS** (30 passed; its record check compared 34 figures with release 1.0's record). The record run
 (`signoff run --record`, SIGNOFF PASS) on the same database wrote `runs/signoff.csv`, which commit 9feec41 adds; that
-commit changes nothing else. The locked limits in this checkout equal the lock (`signoff lock`: LOCK PASS). CI (`.ci/run` in a fresh clone with
-an empty HOME) passed 3 of 3 on commit 8ba2aa1 in 8.5 minutes.
+commit changes nothing else. The locked limits in this checkout equal the lock (`signoff lock`: LOCK PASS). CI
+(`.ci/run` in a fresh clone with an empty HOME) passed 3 of 3 on commit 8ba2aa1 in 8.5 minutes.
 
 The project's own checks inside run 30's `make signoff` pass, 8 of 8: check-insertion (2.328 ns), check-em
 (0.760 of the derated limit), check-ir (0.503% at 1.25 times peak), check-scan-shift (8 chains, 6,621 flops),
