@@ -76,14 +76,15 @@ Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst`
 
 No sign-off item is open, and `signoff/pending` does not exist. The following weaknesses stand:
 
-- Mutants: sign-off's mutant check passes, but its notes list seven survivors (in `ofe_mbist`, `krill_ofe`,
-  `ofe_memories`, `ofe_sram_256x64`, `ofe_seq`, `ofe_sram_512x64` and `ofe_pyramid`; run 30), which have no better test.
-  Four of them change clock gating (a BIST group gate, the warp and MBIST gates left open) and one adds four unused
-  frame-1 reads a pyramid build; testbench checks on the gate enables and the read count failed on each of these
-  mutants when the bench was built from the RTL, but sign-off builds mutant benches against a flat netlist, in which
-  no name inside the design exists, so those checks cannot be used. The two memory-window survivors cannot be reached
-  from the ports, since functional enables are never high within that window. By reading the RTL (not a proof),
-  none of the seven changes what the ports show.
+- Mutants: sign-off's mutant check passes, but its notes list seven survivors (run 30). Survivors 10, 15, 20 and 98
+  change clock-gate enables (a BIST group gate, the warp and MBIST gates left open, the warp gate's enable term),
+  108 adds four unused frame-1 reads to each pyramid build, and 96 and 101 hold a memory wrapper's functional window
+  open. By reading the RTL and from scratch runs (not a proof), none of them changes what the ports show: with 108
+  the pyramid still takes 407 cycles and a tile pair 17,552. Sign-off's bench rules bar a bench from reaching inside
+  the design, so they have no better test. A scratch bench with `bind` probes on the clock-gate and SRAM cells
+  caught 10, 15, 20, 98 and 108 in `signoff run --only bench,coverage,mutants,gatesim`, and it stays out of the bench
+  for that reason. Survivors 96 and 101 cannot be reached from the ports: while the window is open the block holds
+  `s_tile_tready` low and its datapath idle, so no functional memory enable rises.
 - The rtl check rests one of 23,936 compare points (`u_warp.px_sample_cross[26]`) on 20,000 random cycles, not a
   proof, and compares with `scan_en` = 0 only.
 - The flow's own reports after detailed routing (`final.summary`, -0.677 ns in run 30) come from a global-route
