@@ -363,10 +363,16 @@ listed below.
 
 Each Liberty model is written in a session of its own from the routed database, the corner's cell and SRAM
 libraries, the functional constraints with propagated clocks and the corner's SPEF. The models therefore time the
-functional mode only. Their supplies VDD and VSS are written as plain input pins, not as supply pins.
+functional mode only. After ``write_timing_model`` the session rewrites VDD and VSS as supply pins (``pg_pin`` with
+``pg_type`` primary_power and primary_ground), adds a ``voltage_map`` of each at the corner's voltage, and names them
+as ``related_power_pin`` and ``related_ground_pin`` of every signal pin, in the form of the PDK's SRAM libraries.
+The models of release 1.1 as first released (run 30) had plain input pins there; the views of both releases are now
+built with supply pins.
 
 ``make check-views`` reads the views back. The pin lists of the three models, the LEF abstract and both netlists
-must agree, and the LEF must carry the supplies on TopMetal1 only. Each mode's SDC is read on the sign-off netlist
+must agree, and the LEF must carry the supplies on TopMetal1 only. Each model must declare VDD and VSS as supply
+pins with its corner's voltage and relate every signal pin to them, OpenSTA must read it without a message, and the
+LEF, the models and the netlist with supply pins must name the same supplies of the same kind. Each mode's SDC is read on the sign-off netlist
 with the slow libraries, and no object may match nothing and no endpoint may be left unconstrained. Each SPEF must
 name the design and carry its corner's scale.
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_views.py
-# Pin lists, mode constraints and corner SPEF of the views
+# Pins, supplies, constraints and corner SPEF of the views
 # ============================================================================
 
 import argparse
@@ -50,6 +50,22 @@ def setting(text, name):
     return match[1].strip("{}").split()
 
 
+# Supply voltage of each corner, from the PVT label of its cell library
+def read_corner_voltages(path):
+    text = Path(path).read_text()
+    match = re.search(r"^array\s+set\s+cell_corner\s+\{([^}]*)\}", text, re.M)
+    if not match:
+        raise ValueError("no cell_corner array")
+    words = match[1].split()
+    voltages = {}
+    for corner, label in zip(words[::2], words[1::2]):
+        level = re.search(r"_(\d+)p(\d+)V_", label)
+        if not level:
+            raise ValueError(f"no voltage in the corner label {label}")
+        voltages[corner] = float(f"{level[1]}.{level[2]}")
+    return voltages
+
+
 def read_setup(path):
     text = Path(path).read_text()
     design = setting(text, "design_name")[0]
@@ -94,6 +110,7 @@ def liberty_group(tokens, position):
                 group_children, group_attributes, position = liberty_group(tokens, position + 1)
                 children.append((name, arguments, group_children, group_attributes))
                 continue
+            children.append((name, arguments, [], {}))
         else:
             raise ValueError(f"unparsed Liberty statement {name} {follow}")
         if position < len(tokens) and tokens[position] == ";":
@@ -101,13 +118,21 @@ def liberty_group(tokens, position):
     raise ValueError("Liberty file ends inside a group")
 
 
-def liberty_pins(path, design):
+# Pins of the model's cell by name, each with its group kind (pin, pg_pin or
+# bus bit), direction and attributes, a bus bit inheriting from its bus
+def liberty_model(path, design):
     tokens = liberty_tokens(Path(path).read_text())
-    if len(tokens) < 4 or tokens[0] != "library" or tokens[4] != "{":
+    if len(tokens) < 5 or tokens[0] != "library" or tokens[4] != "{":
         raise ValueError("no library group")
-    library, _, end = liberty_group(tokens, 5)
+    library, library_attributes, end = liberty_group(tokens, 5)
     if end != len(tokens):
         raise ValueError("text after the library group")
+    voltages = {}
+    for name, arguments, _, _ in library:
+        if name == "voltage_map":
+            if len(arguments) != 2:
+                raise ValueError(f"voltage_map({', '.join(arguments)}) is not a name and a voltage")
+            voltages[arguments[0]] = float(arguments[1])
     widths = {}
     for name, arguments, _, attributes in library:
         if name == "type":
@@ -118,26 +143,31 @@ def liberty_pins(path, design):
     cells = [group for group in library if group[0] == "cell" and group[1] == [design]]
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells named {design}")
-    pins = {}
+    kinds, pin_attributes = {}, {}
     for name, arguments, children, attributes in cells[0][2]:
         if name in ("pin", "pg_pin"):
             for pin in arguments:
-                pins[pin] = attributes.get("direction", "supply" if name == "pg_pin" else "")
+                if pin in kinds:
+                    raise ValueError(f"pin {pin} declared twice")
+                kinds[pin], pin_attributes[pin] = name, dict(attributes)
         elif name == "bus":
             first, last = widths[attributes["bus_type"]]
             step = 1 if last >= first else -1
             bits = [f"{arguments[0]}[{index}]" for index in range(first, last + step, step)]
             for bit in bits:
-                pins[bit] = attributes.get("direction", "")
+                kinds[bit], pin_attributes[bit] = "bus", dict(attributes)
             for child, child_arguments, _, child_attributes in children:
                 if child != "pin":
                     continue
                 for pin in child_arguments:
                     pin = pin if "[" in pin else f"{arguments[0]}[{pin}]"
-                    if pin not in pins:
+                    if pin not in kinds:
                         raise ValueError(f"bus {arguments[0]} holds pin {pin} outside its type")
-                    pins[pin] = child_attributes.get("direction", pins[pin])
-    return pins
+                    pin_attributes[pin].update(child_attributes)
+    pins = {pin: pin_attributes[pin].get("direction", "supply" if kind == "pg_pin" else "")
+            for pin, kind in kinds.items()}
+    return {"pins": pins, "kinds": kinds, "attributes": pin_attributes, "voltages": voltages,
+            "nominal": library_attributes.get("nom_voltage")}
 
 
 # ----------------------------------------------------------------------------
@@ -258,12 +288,48 @@ def check_netlist(path, design):
     return problems, f"{len(ports)} ports ({direction_counts(ports)})"
 
 
-def check_liberty(path, design, reference):
-    pins = liberty_pins(path, design)
+def check_liberty(path, design, reference, voltage):
+    model = liberty_model(path, design)
+    pins, kinds, attributes, voltages = model["pins"], model["kinds"], model["attributes"], model["voltages"]
     problems = compare_signals(reference, pins)
-    problems += [f"supply {name} missing" for name in SUPPLIES if name not in pins]
-    supplies = " ".join(f"{name} {pins[name]}" for name in SUPPLIES if name in pins)
-    return problems, f"{len(pins)} pins agree with the netlist, supplies {supplies}"
+    if model["nominal"] is None or abs(float(model["nominal"]) - voltage) > 1e-6:
+        problems.append(f"nom_voltage is {model['nominal']}, not the corner's {voltage:.2f} V")
+
+    # Supply pins
+    levels = []
+    for name, use in SUPPLIES.items():
+        if name not in pins:
+            problems.append(f"supply {name} missing")
+            continue
+        if kinds[name] != "pg_pin":
+            problems.append(f"supply {name} is a plain {kinds[name]}({name}), not a pg_pin")
+            continue
+        pg_type = attributes[name].get("pg_type")
+        if pg_type != f"primary_{use.lower()}":
+            problems.append(f"pg_pin {name} has pg_type {pg_type}, not primary_{use.lower()}")
+        voltage_name = attributes[name].get("voltage_name")
+        expected = voltage if use == "POWER" else 0.0
+        if voltage_name not in voltages:
+            problems.append(f"pg_pin {name}: no voltage_map for voltage_name {voltage_name}")
+        elif abs(voltages[voltage_name] - expected) > 1e-6:
+            problems.append(f"voltage_map({voltage_name}) is {voltages[voltage_name]:g} V, "
+                            f"not the corner's {expected:.2f} V")
+        else:
+            levels.append(f"{name} {pg_type} {voltages[voltage_name]:.2f} V")
+    for name in sorted(pin for pin, kind in kinds.items() if kind == "pg_pin" and pin not in SUPPLIES):
+        problems.append(f"pg_pin {name} that the LEF and the power netlist lack")
+
+    # Related supplies of the signal pins
+    related = {"related_power_pin": [name for name, use in SUPPLIES.items() if use == "POWER"],
+               "related_ground_pin": [name for name, use in SUPPLIES.items() if use == "GROUND"]}
+    signals = [pin for pin in pins if pin not in SUPPLIES]
+    for attribute, names in related.items():
+        unrelated = [pin for pin in signals if attributes[pin].get(attribute) not in names]
+        if unrelated:
+            problems.append(f"{len(unrelated)} signal pins without {attribute} {' or '.join(names)}: "
+                            f"{' '.join(unrelated[:4])}")
+    return problems, (f"{len(pins)} pins agree with the netlist, pg_pin {', '.join(levels)}, "
+                      f"{len(signals)} signal pins related to them")
 
 
 def check_lef(path, design, reference, supply_layer):
@@ -287,6 +353,31 @@ def check_lef(path, design, reference, supply_layer):
     return problems, f"{len(pins)} pins agree with the netlist, supply shapes on {supply_layer}: {shapes}"
 
 
+# Supply names and kinds as each view gives them, against one another
+def check_supplies(lef, libraries, power, design, reference):
+    expected = " ".join(f"{name} {use}" for name, use in SUPPLIES.items())
+    problems, seen = [], []
+    _, uses, _ = lef_pins(lef, design)
+    declared = {lef.name: {name: use for name, use in uses.items() if use != "SIGNAL"}}
+    for library in libraries:
+        model = liberty_model(library, design)
+        declared[library.name] = {
+            name: model["attributes"][name].get("pg_type", "").replace("primary_", "").upper()
+            for name, kind in model["kinds"].items() if kind == "pg_pin"}
+    for view, supplies in declared.items():
+        found = " ".join(f"{name} {use}" for name, use in sorted(supplies.items()))
+        if supplies != SUPPLIES:
+            problems.append(f"{view} declares {found or 'no supply'}, not {expected}")
+        else:
+            seen.append(view)
+    ports = sorted(set(verilog_ports(power, design)) - set(reference))
+    if ports != sorted(SUPPLIES):
+        problems.append(f"{power.name} adds the ports {' '.join(ports) or 'none'}, not {' '.join(SUPPLIES)}")
+    else:
+        seen.append(f"{power.name} ports")
+    return problems, f"{expected} alike in {', '.join(seen)}"
+
+
 def check_power_netlist(path, design, reference):
     ports = verilog_ports(path, design)
     problems = compare_signals(reference, ports)
@@ -296,6 +387,86 @@ def check_power_netlist(path, design, reference):
         elif ports[name] != "inout":
             problems.append(f"supply {name} is {ports[name]}")
     return problems, f"{len(ports)} ports, the netlist's and {' '.join(SUPPLIES)}"
+
+
+# ----------------------------------------------------------------------------
+# Models read by OpenSTA
+# ----------------------------------------------------------------------------
+def start_model_session(options, libraries, work):
+    log = work / "models.log"
+    present = [str(path) for path in libraries if path.is_file()]
+    if not present:
+        return log, None
+    environment = dict(os.environ, VIEWS_MODELS=" ".join(present))
+    command = shlex.split(options.openroad) + ["-threads", "1", "scripts/check_views.tcl"]
+    with open(log, "w") as output:
+        try:
+            return log, subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, env=environment)
+        except OSError as error:
+            output.write(f"{command[0]} did not start: {error}\n")
+            return log, False
+
+
+# Ports of each model as OpenSTA lists them, and the session's own problems
+def read_model_session(log, process):
+    if process is None:
+        return {}, ["no model to read"]
+    if process is False:
+        return {}, [log.read_text().strip()]
+    try:
+        status = process.wait(timeout=SESSION_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        return {}, [f"session timed out after {SESSION_TIMEOUT_S} s, see {log}"]
+    models, problems, done = {}, [], False
+    for line in log.read_text(errors="replace").splitlines():
+        if not line.startswith("VIEWS "):
+            continue
+        words = line.split()
+        tag = words[1]
+        if tag in ("model", "model_message", "model_error", "port"):
+            model = models.setdefault(Path(words[2]).name, {"ports": {}, "messages": [], "read": False})
+        if tag == "model":
+            model["read"] = True
+        elif tag == "model_message":
+            model["messages"].append(" ".join(words[3:]))
+        elif tag == "model_error":
+            model["messages"].append(f"read_liberty stopped: {' '.join(words[3:])}")
+        elif tag == "port" and len(words) == 6:
+            model["ports"][words[3]] = (words[4], words[5] == "1")
+        elif tag == "done":
+            done = True
+        else:
+            problems.append(f"unparsed line: {line}")
+    if not done:
+        problems.append(f"session ended early with status {status}, see {log}")
+    elif status != 0:
+        problems.append(f"session exited with status {status}, see {log}")
+    return models, problems
+
+
+def check_model(name, session, reference):
+    models, session_problems = session
+    problems = list(session_problems)
+    model = models.get(name)
+    if model is None or not model["read"]:
+        return problems + (model["messages"] if model else []) + [f"{name} not read"], ""
+    problems += model["messages"]
+    ports = model["ports"]
+    signals = {port: direction for port, (direction, supply) in ports.items() if not supply}
+    problems += compare_signals(reference, signals)
+    for port, use in SUPPLIES.items():
+        if port not in ports:
+            problems.append(f"supply {port} missing")
+        elif not ports[port][1]:
+            problems.append(f"supply {port} read as a plain {ports[port][0]} pin")
+        elif ports[port][0] != use.lower():
+            problems.append(f"supply {port} read as {ports[port][0]}, not {use.lower()}")
+    extra = sorted(port for port, (_, supply) in ports.items() if supply and port not in SUPPLIES)
+    if extra:
+        problems.append(f"supply pins that the netlist lacks: {' '.join(extra)}")
+    supplies = " ".join(f"{port} {ports[port][0]}" for port in SUPPLIES if port in ports)
+    return problems, f"read_liberty without messages, {len(signals)} signal pins agree, supplies {supplies}"
 
 
 # ----------------------------------------------------------------------------
@@ -418,12 +589,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/krill_ofe/views")
     parser.add_argument("--setup", default="flow/krill_ofe/setup.tcl")
+    parser.add_argument("--common", default="flow/common.tcl")
     parser.add_argument("--openroad", default="openroad -no_init -exit")
     parser.add_argument("--work", default="build/checks/views")
     options = parser.parse_args()
 
     try:
         design, supply_layer, scales = read_setup(options.setup)
+        voltages = read_corner_voltages(options.common)
     except (OSError, ValueError) as error:
         print(f"FAIL: settings: {error}")
         sys.exit(1)
@@ -432,6 +605,8 @@ def main():
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     sessions = {mode: start_session(options, mode, work) for mode in MODES}
+    libraries = [views / f"{design}_{corner}.lib" for corner in scales]
+    model_session = start_model_session(options, libraries, work)
 
     def required(path):
         if not path.is_file():
@@ -447,13 +622,24 @@ def main():
         report("pins final.v", [str(error)], "")
     if reference is not None:
         run_item("pins final.v", check_netlist, netlist, design)
-        for corner in scales:
-            library = views / f"{design}_{corner}.lib"
-            run_item(f"pins {library.name}", lambda path=library: check_liberty(required(path), design, reference))
+        for corner, library in zip(scales, libraries):
+            run_item(f"pins {library.name}",
+                     lambda path=library, corner=corner: check_liberty(required(path), design, reference,
+                                                                       voltages[corner]))
         lef = views / f"{design}.lef"
         run_item(f"pins {lef.name}", lambda: check_lef(required(lef), design, reference, supply_layer))
         power = views / "final_power.v"
         run_item(f"pins {power.name}", lambda: check_power_netlist(required(power), design, reference))
+        run_item("supplies", lambda: check_supplies(required(lef), [required(path) for path in libraries],
+                                                    required(power), design, reference))
+
+    # Models read by OpenSTA
+    models = read_model_session(*model_session)
+    for library in libraries:
+        if reference is None:
+            report(f"model {library.name}", ["no netlist to compare with"], "")
+        else:
+            run_item(f"model {library.name}", check_model, library.name, models, reference)
 
     # Mode constraints
     for mode, session in sessions.items():

@@ -1,10 +1,69 @@
 # ============================================================================
 # check_views.tcl
-# One mode's hand-off SDC read back on the netlist
+# Hand-off models, or one mode's SDC, read back
 # ============================================================================
 
 # Lines that start with "VIEWS" are read by check_views.py.
 source flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+# With VIEWS_MODELS set, the session reads only the models and lists the
+# ports of each one's cell, bus members bit by bit.
+if {[info exists ::env(VIEWS_MODELS)]} {
+  set known {}
+  foreach model $::env(VIEWS_MODELS) {
+    utl::teeStringBegin
+    set failed [catch {read_liberty $model} message]
+    set printed [utl::teeStringEnd]
+    foreach line [split $printed \n] {
+      if {[regexp {^\[(WARNING|ERROR|CRITICAL)\s} $line]} {
+        puts "VIEWS model_message $model $line"
+      }
+    }
+    if {$failed} {
+      puts "VIEWS model_error $model [lindex [split $message \n] 0]"
+      continue
+    }
+    set added {}
+    foreach library [get_libs *] {
+      if {[get_name $library] ni $known} {
+        lappend added $library
+      }
+    }
+    if {[llength $added] != 1} {
+      puts "VIEWS model_error $model [llength $added] new libraries"
+      continue
+    }
+    set library [lindex $added 0]
+    lappend known [get_name $library]
+    set cell [$library find_liberty_cell $design_name]
+    if {$cell eq "NULL"} {
+      puts "VIEWS model_error $model no cell $design_name in [get_name $library]"
+      continue
+    }
+    puts "VIEWS model $model [get_name $library]"
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {![$port is_bus]} {
+        puts "VIEWS port $model [$port name] [get_property $port direction] [$port is_pwr_gnd]"
+        continue
+      }
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        set member [$members next]
+        puts "VIEWS port $model [$member name] [get_property $member direction] [$member is_pwr_gnd]"
+      }
+      $members finish
+    }
+    $ports finish
+  }
+  puts "VIEWS done"
+  exit
+}
+
 set netlist $::env(VIEWS_NETLIST)
 set sdc     $::env(VIEWS_SDC)
 

@@ -11,8 +11,10 @@ CHECK_PLACE_ODB ?= build/krill_ofe/place.odb
 CHECK_NETLIST   ?= build/krill_ofe/final.v
 CHECK_VIEWS     ?= build/krill_ofe/views
 SIGNOFF_OUT     ?= build/signoff/krill_ofe
-FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/krill_ofe_sweeps/power/instances.tsv
-MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/krill_ofe_mbist$(group)/power/instances.tsv)
+POWER_CONFIG    ?= signoff/krill_ofe_power.toml
+POWER_NAME      ?= krill_ofe
+FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/$(POWER_NAME)_sweeps/power/instances.tsv
+MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/$(POWER_NAME)_mbist$(group)/power/instances.tsv)
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
 OWN_CHECKS += check-mbist-netlist check-views
@@ -68,8 +70,8 @@ check-four-state:
 # Power of the final database in the sweep window and in each MBIST group's
 # window, for the supply checks
 power-windows:
-	signoff run signoff/krill_ofe_power.toml --only power -D window=sweeps
-	$(foreach group,0 1 2 3,signoff run signoff/krill_ofe_power.toml --only power -D window=mbist$(group) \
+	signoff run $(POWER_CONFIG) --only power -D window=sweeps
+	$(foreach group,0 1 2 3,signoff run $(POWER_CONFIG) --only power -D window=mbist$(group) \
 	  -D mode=mbist -D workload=test=mbist -D from=mbist$(group)_from_ns -D to=mbist$(group)_to_ns &&) true
 
 # The routed database is measured too once it exists.
@@ -175,8 +177,9 @@ check-mbist-netlist-fault:
 	  --corner slow --work $(FAULT_WORK)/mbist_netlist/work $(MBIST_NETLIST_ARGS),$(FAULT_WORK)/mbist_netlist/check.log,FAIL: .*group 0: fail bit 7 is 1. flow bank 2)
 
 # Copies of the views, each with one file damaged: a port that the netlist
-# lacks in an SDC, a pin taken out of a model, a supply moved off its layer
-# and a SPEF at the nominal capacitance.
+# lacks in an SDC, a pin taken out of a model, a supply moved off its layer,
+# a SPEF at the nominal capacitance, supplies written as plain pins and a
+# model at another corner's voltage.
 VIEWS_FAULT = $(CHECKS_PYTHON) scripts/check_views.py --openroad "$(CHECKS_OPENROAD)"
 
 check-views-fault:
@@ -192,3 +195,9 @@ check-views-fault:
 	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/spef_scale spef-scale
 	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/spef_scale --work $(FAULT_WORK)/views/spef_scale_work,\
 	  $(FAULT_WORK)/views/spef_scale.log,FAIL: spef fast: .C_UNIT is 1 PF. not the corner.s 0.88 PF)
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/lib_plain lib-plain
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/lib_plain --work $(FAULT_WORK)/views/lib_plain_work,\
+	  $(FAULT_WORK)/views/lib_plain.log,FAIL: pins krill_ofe_slow.lib: supply VDD is a plain pin.VDD., not a pg_pin)
+	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/lib_voltage lib-voltage
+	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/lib_voltage --work $(FAULT_WORK)/views/lib_voltage_work,\
+	  $(FAULT_WORK)/views/lib_voltage.log,FAIL: pins krill_ofe_fast.lib: voltage_map.VDD. is 1.08 V, not the corner.s 1.32 V)

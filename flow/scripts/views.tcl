@@ -79,8 +79,66 @@ if {$view in {slow typ fast}} {
   read_sdc $model_sdc
   file delete $model_sdc
   read_spef $view_dir/${design_name}_$view.spef
-  write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
-    $view_dir/${design_name}_$view.lib
+  set model $view_dir/${design_name}_$view.lib
+  write_timing_model -library_name ${design_name}_$view -cell_name $design_name $model
+
+  # write_timing_model gives the supply terminals as plain input pins. They
+  # are turned into pg_pin groups at the corner's nominal voltage, and every
+  # signal pin names them, as in the kit's SRAM models.
+  set supply_types {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    switch [$term getSigType] {
+      POWER  { dict set supply_types [$term getName] primary_power }
+      GROUND { dict set supply_types [$term getName] primary_ground }
+    }
+  }
+  set power_pin  [dict keys [dict filter $supply_types value primary_power]]
+  set ground_pin [dict keys [dict filter $supply_types value primary_ground]]
+  if {[llength $power_pin] != 1 || [llength $ground_pin] != 1} {
+    error "supply terminals of $design_name are not one power and one ground: $supply_types"
+  }
+
+  set source [open $model r]
+  set lines  [split [read $source] \n]
+  close $source
+  set output   {}
+  set voltage  {}
+  set replaced {}
+  set depth    0
+  foreach line $lines {
+    if {$depth > 0} {
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      continue
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{\s*$} $line -> indent pin]} {
+      if {[dict exists $supply_types $pin]} {
+        lappend output "${indent}pg_pin(\"$pin\") \{" \
+          "$indent  voltage_name : $pin;" \
+          "$indent  pg_type : [dict get $supply_types $pin];" \
+          "$indent\}"
+        lappend replaced $pin
+        set depth 1
+        continue
+      }
+      lappend output $line \
+        "$indent  related_power_pin : $power_pin;" \
+        "$indent  related_ground_pin : $ground_pin;"
+      continue
+    }
+    lappend output $line
+    if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> voltage]} {
+      dict for {pin type} $supply_types {
+        set level [expr {$type eq "primary_power" ? $voltage : 0.0}]
+        lappend output "  voltage_map($pin, [format %.2f $level]);"
+      }
+    }
+  }
+  if {$voltage eq "" || [lsort $replaced] ne [lsort [dict keys $supply_types]]} {
+    error "$model: nom_voltage or the supply pins [dict keys $supply_types] not found"
+  }
+  set target [open $model w]
+  puts -nonewline $target [join $output \n]
+  close $target
   exit
 }
 

@@ -16,6 +16,8 @@ FAULTS = {
     "lib-pin": "krill_ofe_typ.lib",
     "lef-supply": "krill_ofe.lef",
     "spef-scale": "krill_ofe_fast.spef",
+    "lib-plain": "krill_ofe_slow.lib",
+    "lib-voltage": "krill_ofe_fast.lib",
 }
 
 
@@ -53,6 +55,19 @@ def nominal_scale(text):
     return damaged if count else None
 
 
+def plain_supplies(text):
+    # Supplies as write_timing_model gives them, plain input pins
+    plain = 'pin("\\1") {\n      direction : input;\n      capacitance : 0.0000;\n    }'
+    damaged, count = re.subn(r'pg_pin\("(VDD|VSS)"\)\s*\{[^}]*\}', plain, text)
+    return damaged if count == 2 else None
+
+
+def slow_voltage(text):
+    # The slow corner's supply map in the fast model
+    damaged, count = re.subn(r"^(\s*voltage_map\(VDD,\s*)[0-9.]+\)", r"\g<1>1.08)", text, count=1, flags=re.M)
+    return damaged if count else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -72,7 +87,8 @@ def main():
             (copy / path.name).symlink_to(path)
 
     damage = {"sdc-port": rename_port, "lib-pin": remove_pin,
-              "lef-supply": move_supply, "spef-scale": nominal_scale}[options.fault]
+              "lef-supply": move_supply, "spef-scale": nominal_scale,
+              "lib-plain": plain_supplies, "lib-voltage": slow_voltage}[options.fault]
     damaged = damage((source / damaged_name).read_text())
     if damaged is None:
         sys.exit(f"{damaged_name}: nothing to damage for {options.fault}")
