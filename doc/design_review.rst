@@ -182,3 +182,64 @@ The table gives each finding with its failing case, severity, fix and coverage.
      - moderate
      - The region bounds are derived from the core box, the macro widths read from the database and the halos.
      - CI floorplan check and ``signoff run --early`` on the two-lane placement, both in ``.ci/run``
+
+3 ECO 1 review
+==============
+
+The ECO 1 plan (the krill-ofe ECO 1 Specification, the RTL and bench patches, the read correction, the ECO scripts
+and the sign-off configuration) was read against the requirements and the change by a reader who had no part in it,
+before the ECO's database was built by ``make``. Trial databases of the ECO on run 30's final database (runs 31 to
+33) served as the failing cases where layout was concerned. The findings are listed below with the fix and its cover.
+
+.. list-table:: ECO 1 review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's sign-off configuration bounded ``cells_moved`` only. A final database with 700 added cells or 3,000
+       rerouted nets would have passed.
+     - serious
+     - Goals on ``cells_removed`` (0), ``cells_added`` (600) and ``nets_rerouted`` (1,000), as the ECO 1
+       Specification, section 7, derives them.
+     - ``signoff`` goals of ``signoff/krill_ofe_eco1.toml``
+   * - E2
+     - The read correction sat at the centre of the read data registers, 250 um from the released next-state
+       driver of ``reg_rdata[15]``, and added a NAND after it. The path from ``reg_addr[6]`` had 0.40 ns to spare in
+       run 30 and read -1.26 ns on run 32's trial database.
+     - serious
+     - The correction is drawn in cells: each released next state passes one ``sg13g2_a21o_1`` on its fast input,
+       placed beside its own register. The specification's path table budgets the released path with it.
+     - ``signoff`` timing of ECO 1; the ECO stage's report of the patch's worst slack
+   * - E3
+     - The released repair rounds size start cells up and then let the detailed placer move them. The released
+       ``_58436_`` abuts start cells on both sides and its next size is 1.44 um wider, so a round that sized it
+       would move a start cell and fail ``cells_moved``.
+     - serious
+     - ``eco1.tcl`` leaves every start cell held (dont-touch) in the database that it writes, so that the rounds add
+       and size new cells only.
+     - ``signoff`` frozen check and the ``cells_moved`` goal of ECO 1
+   * - E4
+     - The strobe's gate read ``m_flow_tvalid`` at the output pin and was placed at the counter: 0.31 pF of new wire
+       on the port net, 0.94 ns of slew at the pin, in run 32.
+     - minor
+     - Cones follow output ports back to their register, and the cells that serve only the strobe are placed
+       beside it.
+     - ``signoff`` timing and electrical checks of ECO 1
+   * - E5
+     - The path table gave the ports' paths 5.2 and 4.3 ns, leaving out the setup uncertainty and, for the register
+       port, the input budget itself.
+     - minor
+     - 4.9 ns and 4.1 ns.
+     - the ECO 1 Specification, section 6
+   * - E6
+     - With an output phase of 2^32 + 1,023 cycles or more, all but the handshakes stalled, both counters saturate
+       at 0xFFFFFFFF, above OUTPUT_CYCLES - 1,024. The change states the bound without that exception.
+     - minor
+     - The Interface Specification states the bound while OUTPUT_CYCLES is below 2^32 - 1, and the exception is an
+       open item.
+     - not testable at the ports in a bench run (2^32 cycles, about 37 s at 115 MHz); README, Open items

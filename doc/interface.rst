@@ -146,7 +146,7 @@ The registers are listed below.
    ======  =================  ======  ==========  =========================================================
    Offset  Name               Access  Reset       Fields
    ======  =================  ======  ==========  =========================================================
-   0x00    ``ID``             RO      0x4B4F4601  identity
+   0x00    ``ID``             RO      0x4B4F4602  identity; revision byte [7:0] 0x02 from release 1.2, 0x01 before
    0x04    ``CTRL``           RW      0x0         [0] ENABLE: accept new tile pairs
    0x08    ``ALPHA2``         RW      0x100       [11:0] alpha squared; a write stores max(wdata[11:0], 16)
    0x0C    ``STATUS``         RO      0x0         [0] LOADING, [1] PROCESSING, [2] MBIST, [3] PENDING
@@ -157,6 +157,7 @@ The registers are listed below.
    0x20    ``WARP_CYCLES``    RO      0x0         cycles of the six warp passes of the last completed pair
    0x24    ``SWEEP_CYCLES``   RO      0x0         cycles of the 24 sweeps of the last completed pair
    0x28    ``OUTPUT_CYCLES``  RO      0x0         cycles of the output phase of the last completed pair
+   0x2C    ``STALL_CYCLES``   RO      0x0         stalled cycles of that output phase, from release 1.2
    ======  =================  ======  ==========  =========================================================
 
 The unused bits of every register read 0. A read of an unmapped offset returns 0 and sets ``ERRORS.ADDRESS``. A write
@@ -173,6 +174,12 @@ pyramid counts of the last pair that entered processing. The load runs from the 
 write, and its field saturates at 0xFFFF. Every phase count includes both its start cycle and its done cycle.
 WARP_CYCLES and SWEEP_CYCLES are 16-bit sums, zero-extended. OUTPUT_CYCLES runs from the output start to the last
 flow beat taken and saturates at 2^32 - 1.
+
+STALL_CYCLES (release 1.2) counts the cycles of the same output phase in which ``m_flow_tvalid`` is high and
+``m_flow_tready`` low, and saturates at 2^32 - 1. It is loaded in the same cycle as OUTPUT_CYCLES, so the two always
+describe the same pair, and it never exceeds OUTPUT_CYCLES - 1,024 while OUTPUT_CYCLES is below 2^32 - 1. Together
+they tell a slow consumer of the flow stream from a slow pair. In release 1.1 offset 0x2C is unmapped, and ID reads
+0x4B4F4601.
 
 5.3 Parameters
 --------------
@@ -195,6 +202,8 @@ The outcome where two events meet on one register is fixed as follows.
    write of 1 to an ``ERRORS`` bit and the event that sets it      the bit stays set
    write to ``ALPHA2`` and the first beat of a pair                the pair samples the old value
    read of a counter and its update                                the read returns the value before the update
+   read of ``STALL_CYCLES`` and its update (release 1.2)           the read returns the value before the update,
+                                                                   as for ``OUTPUT_CYCLES`` in the same cycle
    read of ``ERRORS`` and an event setting a bit                   the read returns the value before the event
    ==============================================================  =============================================
 
