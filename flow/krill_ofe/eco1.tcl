@@ -1,0 +1,741 @@
+# ============================================================================
+# eco1.tcl
+# Functional ECO 1 on release 1.1's routed database
+# ============================================================================
+
+# Run as: env ECO_SOURCE=build/krill_ofe ECO_TARGET=build/eco1/build/krill_ofe \
+#           openroad -exit -no_init -threads N flow/krill_ofe/eco1.tcl
+
+source flow/common.tcl
+
+set source_dir $::env(ECO_SOURCE)
+set target_dir $::env(ECO_TARGET)
+set report_dir $target_dir/reports
+file mkdir $report_dir
+
+read_db $source_dir/final.odb
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_parasitic_model
+set_layer_limits
+set_dont_use [concat $dont_use_cells $repair_dont_use]
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set report [open $report_dir/eco1.report w]
+
+proc note {line} {
+  puts $::report $line
+  puts "eco1: $line"
+}
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+# Fill comes out before the snapshot, so that only fill under the new cells
+# differs once it is put back; its names follow its row and site.
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set start_nets [$net getName] [lsort $pins]
+  }
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc pin_net {reference} {
+  lassign [split $reference /] - pin
+  set inst [find_inst [string range $reference 0 [expr {[string last / $reference] - 1}]]]
+  set iterm [$inst findITerm [lindex [split $reference /] end]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "pin $reference has no net"
+  }
+  return $net
+}
+
+# An input port is taken after its port buffer, so that the port keeps one load.
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+set constant_nets [dict create]
+
+proc constant_net {value} {
+  if {![dict exists $::constant_nets $value]} {
+    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set pin [expr {$value ? "L_HI" : "L_LO"}]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco1_tie_$value]
+    set net [odb::dbNet_create $::block eco1_tie_net_$value]
+    [$inst findITerm $pin] connect $net
+    lappend ::added_cells $inst
+    dict set ::constant_nets $value $net
+  }
+  dict get $::constant_nets $value
+}
+
+proc resolve {reference} {
+  set kind [lindex [split $reference :] 0]
+  set name [string range $reference [expr {[string length $kind] + 1}] end]
+  switch -- $kind {
+    new      { set net [$::block findNet $name] }
+    port     { set net [port_net $name] }
+    output   { set net [pin_net $name] }
+    input    { set net [pin_net $name] }
+    constant { set net [constant_net $name] }
+    default  { error "unknown reference $reference" }
+  }
+  if {$net eq "NULL"} {
+    error "reference $reference has no net"
+  }
+  return $net
+}
+
+set added_cells {}
+set added_registers {}
+set reconnections {}
+
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master connections} {
+  set cell_master [[ord::get_db] findMaster $master]
+  if {$cell_master eq "NULL"} {
+    error "no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell_master [db_name $name]]
+  foreach {pin reference} $connections {
+    [$inst findITerm $pin] connect [resolve $reference]
+  }
+  lappend ::added_cells $inst
+  return $inst
+}
+
+proc eco_register {name master connections} {
+  set inst [eco_cell $name $master $connections]
+  lappend ::added_registers $inst
+}
+
+# Reconnections wait until every cell is made, since the correction reads
+# the released next states from the pins that they move.
+proc eco_reconnect {name pin reference} {
+  lappend ::reconnections [list $name $pin [resolve $reference]]
+}
+
+source $target_dir/eco1_patch.tcl
+foreach item $reconnections {
+  lassign $item name pin net
+  set iterm [[find_inst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+note "patch: [llength $added_cells] cells, [llength $added_registers] registers, [llength $reconnections] pins moved"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The new cells start at the centre of the registers that they sit beside:
+# the counter and its cone at the output counter's registers, the read
+# correction's decode at the read data registers and each of its AND-OR
+# cells at its own read data register, and the stall strobe and its gate at
+# the flow stream's valid register. Placed at the mean of their pins instead, cones
+# strung out towards the ports (1,060 um across in a trial, with paths 7 ns
+# over). The detailed placer then puts them in free sites with every start
+# cell locked.
+proc register_centre {pattern} {
+  set xs {}
+  set ys {}
+  foreach inst [$::block getInsts] {
+    if {[string match [db_name $pattern] [$inst getName]] && [dict exists $::start_cells [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no register matches $pattern"
+  }
+  list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+
+set counter_centre    [register_centre {u_seq.output_sum*}]
+set correction_centre [register_centre {u_regs.reg_rdata*}]
+set strobe_centre     [register_centre {u_flow_out.m_flow_tvalid$*}]
+note "anchors (dbu): counter $counter_centre, correction $correction_centre, strobe $strobe_centre"
+
+# A new cell that drives a start register's pin goes beside that register.
+proc start_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [dict exists $::start_cells [[$load getInst] getName]]} {
+        return [$load getInst]
+      }
+    }
+  }
+  return {}
+}
+
+foreach inst $added_cells {
+  set name [$inst getName]
+  set register [start_load $inst]
+  if {[string match eco1_correction_* $name] && $register ne {}} {
+    $inst setLocation {*}[$register getLocation]
+  } elseif {[string match eco1_correction_* $name]} {
+    $inst setLocation {*}$correction_centre
+  } elseif {[string match u_flow_out.* $name] || [string match eco1_strobe_* $name]} {
+    $inst setLocation {*}$strobe_centre
+  } else {
+    $inst setLocation {*}$counter_centre
+  }
+  $inst setPlacementStatus PLACED
+}
+
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reference registers by unit: the stall strobe is a port register of the
+# flow stream and follows its port tree.
+set port_register_references {u_flow_out.m_flow_t*}
+set counter_references       {u_seq.*}
+set port_registers {}
+set counter_registers {}
+foreach inst $added_registers {
+  if {[string match u_flow_out.* [$inst getName]]} {
+    lappend port_registers $inst
+  } else {
+    lappend counter_registers $inst
+  }
+}
+
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan enable
+# ----------------------------------------------------------------------------
+# Each new register joins the nearest net of its neighbours' tree that has
+# fewer than max_fanout loads: the clock at a leaf, so that it sees the same
+# insertion as they do. Registers that find no such net within reach share a
+# new buffer on the nearest net with a load to spare.
+set max_fanout   8
+set reach_um     80.0
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_location {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    return {}
+  }
+  return [$inst getLocation]
+}
+
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_location $iterm]
+    }
+  }
+  return {}
+}
+
+proc distance_um {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / [dbu_per_um]}
+}
+
+# Nets on one pin of the reference registers and their siblings, and the
+# nets that drive them
+proc tree_nets {references pin} {
+  set leaves [dict create]
+  foreach name $references {
+    foreach inst [$::block getInsts] {
+      if {[string match [db_name $name] [$inst getName]] && [dict exists $::start_cells [$inst getName]]} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  set parents [dict create]
+  dict for {name net} $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          dict set parents [[$input getNet] getName] [$input getNet]
+        }
+      }
+    }
+  }
+
+  # siblings under the same parents
+  dict for {name parent} $parents {
+    foreach iterm [$parent getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL"} {
+          dict set leaves [$net getName] $net
+        }
+      }
+    }
+  }
+  list [dict values $leaves] [dict values $parents]
+}
+
+proc nearest_with_room {nets point room} {
+  set best {}
+  foreach net $nets {
+    if {[load_count $net] + $room > $::max_fanout} {
+      continue
+    }
+    set where [driver_point $net]
+    if {$where eq {}} {
+      continue
+    }
+    set distance [distance_um $where $point]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return $best
+}
+
+set hook_buffers 0
+
+proc hook_tree {registers pin references buffer_master from_parents label} {
+  lassign [tree_nets $references $pin] leaves parents
+  set waiting {}
+  set direct 0
+  foreach inst $registers {
+    set point [$inst getLocation]
+    set best [nearest_with_room $leaves $point 1]
+    if {$best ne {} && [lindex $best 1] <= $::reach_um} {
+      [$inst findITerm $pin] connect [lindex $best 0]
+      incr direct
+    } else {
+      lappend waiting $inst
+    }
+  }
+  set groups 0
+  while {[llength $waiting] > 0} {
+    set group [lrange $waiting 0 [expr {$::max_fanout - 1}]]
+    set waiting [lrange $waiting $::max_fanout end]
+    set xs {}
+    set ys {}
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    set best [nearest_with_room [expr {$from_parents ? $parents : $leaves}] $point 1]
+    if {$best eq {}} {
+      error "no $label net with a load to spare for [llength $group] registers"
+    }
+    set name eco1_${label}_$::hook_buffers
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $buffer_master] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    if {$label eq "clock"} {
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm X] connect $net
+    foreach inst $group {
+      [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend ::added_cells $buffer
+    incr ::hook_buffers
+    incr groups
+  }
+  note "$label: $direct registers joined existing nets, $groups new buffers"
+}
+
+
+foreach {registers references} [list $port_registers $port_register_references \
+                                     $counter_registers $counter_references] {
+  hook_tree $registers CLK     $references sg13g2_buf_8 1 clock
+  hook_tree $registers RESET_B $references sg13g2_buf_4 0 reset
+  hook_tree $registers SCE     $references sg13g2_buf_2 0 scan_enable
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are traced from each scan input through the scan data pins, past
+# buffers and delay cells. The new registers of a unit are cut into segments
+# of at most segment_length, each ordered nearest first, so that their scan
+# links stay short: a link to a chained register 400 um away put 0.2 pF on a
+# counter bit in a trial. Each segment goes in ahead of the nearest chained
+# register on the unit's clock tree, in a chain that has taken no segment
+# yet where one is near.
+set segment_length 16
+set chain_weight_um 200.0
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list $inst $iterm]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+      set found [scan_successor [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+      if {$found ne {}} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+set chain_of [dict create]
+set chain_lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {1} {
+    set found [scan_successor $net 16]
+    if {$found eq {}} {
+      break
+    }
+    lassign $found inst iterm
+    dict set chain_of [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend chain_lengths $length
+}
+note "scan chains before: $chain_lengths"
+
+proc order_nearest {registers} {
+  set ordered {}
+  set left $registers
+  set point [[lindex $left 0] getLocation]
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance {}
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      set distance [distance_um [[lindex $left $index] getLocation] $point]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend ordered $inst
+    set point [$inst getLocation]
+  }
+  return $ordered
+}
+
+proc splice_segment {segment candidates} {
+  global chain_of chain_added
+  set point [[lindex $segment 0] getLocation]
+  set best {}
+  foreach other $candidates {
+    set chain [dict get $chain_of [$other getName]]
+    set distance [expr {[distance_um [$other getLocation] $point] + $::chain_weight_um * [lindex $chain_added $chain]}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $other $distance]
+    }
+  }
+  if {$best eq {}} {
+    error "no chained register on the clock tree of [[lindex $segment 0] getName]"
+  }
+  set next [lindex $best 0]
+  set chain [dict get $chain_of [$next getName]]
+  set next_scan [$next findITerm SCD]
+  set link [$next_scan getNet]
+  $next_scan disconnect
+  $next_scan connect [[[lindex $segment end] findITerm Q] getNet]
+  foreach inst $segment {
+    [$inst findITerm SCD] connect $link
+    set link [[$inst findITerm Q] getNet]
+    dict set chain_of [$inst getName] $chain
+  }
+  lset chain_added $chain [expr {[lindex $chain_added $chain] + [llength $segment]}]
+}
+
+# A new register goes ahead of a chained register on its own clock tree, so
+# that the shift path between them sees the skew of one tree only.
+set chain_added [lrepeat $scan_chain_count 0]
+foreach {registers references} [list $port_registers $port_register_references \
+                                     $counter_registers $counter_references] {
+  set leaves {}
+  foreach net [lindex [tree_nets $references CLK] 0] {
+    lappend leaves [$net getName]
+  }
+  set candidates {}
+  dict for {name chain} $chain_of {
+    set other [$block findInst $name]
+    if {[[[$other findITerm CLK] getNet] getName] in $leaves} {
+      lappend candidates $other
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set ordered [order_nearest $registers]
+  for {set first 0} {$first < [llength $ordered]} {incr first $segment_length} {
+    splice_segment [lrange $ordered $first [expr {$first + $segment_length - 1}]] $candidates
+  }
+}
+note "scan registers added by chain: $chain_added"
+
+global_connect
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# A net that the patch took past the fanout limit hands its new loads, in
+# groups of up to max_fanout, to buffers beside them. repair_design is not
+# used here: on placement estimates it would rework nets that the patch
+# never touched.
+proc new_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $::start_cells [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [load_count $net] <= $max_fanout} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} [new_loads $net]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  while {[load_count $net] > $max_fanout} {
+    set excess [expr {[load_count $net] - $max_fanout + 1}]
+    set count [expr {min($max_fanout, $excess, [llength $loads])}]
+    if {$count < 2 && $excess > 1} {
+      error "net [$net getName] keeps [load_count $net] loads"
+    }
+    set group [lrange $loads 0 [expr {$count - 1}]]
+    set loads [lrange $loads $count end]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set name eco1_fanout_$fanout_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend added_cells $buffer
+    incr fanout_buffers
+  }
+}
+note "fanout: $fanout_buffers buffers"
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Repair of the patch
+# ----------------------------------------------------------------------------
+# Every start cell is held, and setup repair only sizes, so that it reaches
+# the patch alone, timed on placement estimates. The start cells stay held
+# in the database that this stage writes, so that the released repair
+# rounds after it can add and size new cells only: a start cell sized up in
+# place had no free site beside it and would have moved. Held nets stopped every
+# move on the patch's boundary pins (ODB-0372), and repair_design is left
+# to the rounds, since on estimates it would buffer routed start nets. The
+# patch's cells come from the synthesis at unit strength, and its counter
+# carry sets the worst path.
+estimate_parasitics -placement
+set start_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    lappend start_insts $inst
+  }
+}
+foreach inst $start_insts {
+  $inst setDoNotTouch 1
+}
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct \
+  -sequence sizeup
+report_worst_slack -max -digits 3
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && $inst ni $added_cells} {
+    lappend added_cells $inst
+  }
+}
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [lsort $pins]} {
+    dict set changed $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+note "routing: [dict size $changed] nets changed, $destroyed wires destroyed"
+set handle [open $report_dir/eco1_nets.txt w]
+puts $handle [join [lsort [dict keys $changed]] \n]
+close $handle
+
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# Antennas
+set pass 0
+while {[check_antennas -report_file $report_dir/eco1_antennas_$pass.rpt] > 0 && $pass < $eco_antenna_rounds} {
+  incr pass
+  remove_fillers
+  global_route -start_incremental
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+  legalize_new
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/eco1_drc_$pass.rpt -droute_end_iter $droute_iterations -verbose 1
+}
+check_antennas -report_file $report_dir/eco1_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+set moved 0
+set resized 0
+set removed 0
+foreach {name before} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr removed
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [lindex $before 0]} {
+    incr resized
+  }
+  if {[$inst getLocation] ne [lrange $before 1 2]} {
+    incr moved
+  }
+}
+note "start cells (without fill): $moved moved, $resized resized, $removed removed"
+close $report
+write_db $target_dir/route.odb
