@@ -31,25 +31,24 @@ export SDC_FILE
 # A stage runs only when the content hash of its inputs differs from the one
 # recorded by its last good run, or its output is missing.
 #   $(1) stage name, $(2) input files, $(3) output file, $(4) command
-#   STAGE_DIR, where set for a target, holds the logs and hashes instead.
+#   $(5), where given, holds the logs and hashes instead of $(BUILD).
 define run_stage
-	@mkdir -p $(STAGES)/logs $(STAGES)/hash $(STAGES)/reports
+	@mkdir -p $(or $(5),$(BUILD))/logs $(or $(5),$(BUILD))/hash $(or $(5),$(BUILD))/reports
 	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(STAGES)/hash/$(1) 2>/dev/null)" ]; then \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(or $(5),$(BUILD))/hash/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
-	  rm -f $(STAGES)/hash/$(1); \
+	  rm -f $(or $(5),$(BUILD))/hash/$(1); \
 	  start=$$(date +%s); \
-	  echo "$(1): running, log in $(STAGES)/logs/$(1).log"; \
-	  if ! $(4) > $(STAGES)/logs/$(1).log 2>&1; then \
-	    tail -30 $(STAGES)/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
+	  echo "$(1): running, log in $(or $(5),$(BUILD))/logs/$(1).log"; \
+	  if ! $(4) > $(or $(5),$(BUILD))/logs/$(1).log 2>&1; then \
+	    tail -30 $(or $(5),$(BUILD))/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
 	  fi; \
-	  echo "$$hash" > $(STAGES)/hash/$(1); \
-	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee $(STAGES)/logs/$(1).time; \
+	  echo "$$hash" > $(or $(5),$(BUILD))/hash/$(1); \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee $(or $(5),$(BUILD))/logs/$(1).time; \
 	fi
 endef
 
-STAGES = $(or $(STAGE_DIR),$(BUILD))
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
@@ -128,67 +127,62 @@ ECO1_VIEW_RUN  = sh -c 'cd $(ECO1) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts
 
 .PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views
 
-eco1-src: STAGE_DIR := $(ECO1_BUILD)
 eco1-src:
 	$(call run_stage,eco1_src,$(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1/design.py,$(ECO1)/design.json,\
 	  sh -c 'rm -rf $(ECO1)/rtl $(ECO1)/tb $(ECO1)/flow $(ECO1)/constraints && \
 	         cp -r rtl tb flow constraints $(ECO1)/ && \
 	         for patch_file in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1) -i $(CURDIR)/$$patch_file || exit 1; done && \
-	         python3 eco/eco1/design.py design.json $(ECO1) > $(ECO1)/design.json')
+	         python3 eco/eco1/design.py design.json $(ECO1) > $(ECO1)/design.json',$(ECO1_BUILD))
 
-eco1-synth: STAGE_DIR := $(ECO1_BUILD)
 eco1-synth: eco1-src
 	$(call run_stage,eco1_synth,$(ECO1_RTL) $(ECO1)/flow/scripts/synth.tcl,$(ECO1_BUILD)/synth.v,\
-	  sh -c 'cd $(ECO1) && env SYNTH_FILES="$(RTL_FILES)" $(YOSYS) -c flow/scripts/synth.tcl')
+	  sh -c 'cd $(ECO1) && env SYNTH_FILES="$(RTL_FILES)" $(YOSYS) -c flow/scripts/synth.tcl',$(ECO1_BUILD))
 
 # The functional ECO on release 1.1's routed database: the registers whose
 # next state changes, the new registers' cones mapped again, the read
 # correction and the patch list, then the ECO itself, and the released
 # repair rounds, final stage and GDS inside the copy.
 
-eco1: STAGE_DIR := $(ECO1_BUILD)
 eco1: final eco1-synth
 	$(call run_stage,eco1_diff,$(RTL_FILES) $(ECO1_RTL) flow/krill_ofe/eco1_diff.tcl flow/krill_ofe/eco1_diff.py $(COMMON),\
 	  $(ECO1_BUILD)/eco1_changed.txt,sh -c 'env ECO_RELEASED="$(RTL_FILES)" ECO_PATCHED="$(ECO1_RTL)" \
 	    ECO_TARGET=$(ECO1_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_diff.tcl && \
 	    python3 flow/krill_ofe/eco1_diff.py $(ECO1_BUILD)/diff_released.json $(ECO1_BUILD)/diff_patched.json \
-	      $(ECO1_BUILD)/eco1_changed.txt')
+	      $(ECO1_BUILD)/eco1_changed.txt',$(ECO1_BUILD))
 	$(call run_stage,eco1_cones,$(BUILD)/synth.v $(ECO1_BUILD)/synth.v flow/krill_ofe/eco1_patch.py \
 	  flow/krill_ofe/eco1_cones.tcl $(COMMON),$(ECO1_BUILD)/eco1_cones_mapped.v,\
 	  sh -c 'python3 flow/krill_ofe/eco1_patch.py cones $(BUILD)/synth.v $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/eco1_cones.v && \
-	    env ECO_TARGET=$(ECO1_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_cones.tcl')
+	    env ECO_TARGET=$(ECO1_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_cones.tcl',$(ECO1_BUILD))
 	$(call run_stage,eco1_correction,eco/eco1/read_correction.sv flow/krill_ofe/eco1_correction.tcl $(COMMON),\
-	  $(ECO1_BUILD)/read_correction.v,env ECO_TARGET=$(ECO1_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_correction.tcl)
+	  $(ECO1_BUILD)/read_correction.v,env ECO_TARGET=$(ECO1_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_correction.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1_patch,$(BUILD)/synth.v $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/eco1_cones_mapped.v \
 	  $(ECO1_BUILD)/read_correction.v $(ECO1_BUILD)/eco1_changed.txt flow/krill_ofe/eco1_patch.py,\
 	  $(ECO1_BUILD)/eco1_patch.tcl,python3 flow/krill_ofe/eco1_patch.py patch $(BUILD)/synth.v $(ECO1_BUILD)/synth.v \
 	    $(ECO1_BUILD)/eco1_cones_mapped.v $(ECO1_BUILD)/read_correction.v $(ECO1_BUILD)/eco1_changed.txt \
-	    $(ECO1_BUILD)/eco1_patch.tcl)
+	    $(ECO1_BUILD)/eco1_patch.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl $(SDC_FILE) $(COMMON),\
-	  $(ECO1_BUILD)/route.odb,env ECO_SOURCE=$(BUILD) ECO_TARGET=$(ECO1_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco1.tcl)
+	  $(ECO1_BUILD)/route.odb,env ECO_SOURCE=$(BUILD) ECO_TARGET=$(ECO1_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco1.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1_rounds,$(ECO1_BUILD)/route.odb $(ECO1)/flow/scripts/eco.tcl,$(ECO1_BUILD)/eco.odb,\
-	  sh -c 'cd $(ECO1) && $(OPENROAD_RUN) flow/scripts/eco.tcl')
+	  sh -c 'cd $(ECO1) && $(OPENROAD_RUN) flow/scripts/eco.tcl',$(ECO1_BUILD))
 
-eco1-final: STAGE_DIR := $(ECO1_BUILD)
 eco1-final: eco1
 	$(call run_stage,eco1_final,$(ECO1_BUILD)/eco.odb $(ECO1)/flow/scripts/final.tcl,$(ECO1_BUILD)/final.odb,\
-	  sh -c 'cd $(ECO1) && $(OPENROAD_RUN) flow/scripts/final.tcl')
+	  sh -c 'cd $(ECO1) && $(OPENROAD_RUN) flow/scripts/final.tcl',$(ECO1_BUILD))
 	$(call run_stage,eco1_gds,$(ECO1_BUILD)/final.def flow/scripts/gds.py,$(ECO1_BUILD)/final.gds,\
-	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(ECO1_BUILD))
+	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(ECO1_BUILD),$(ECO1_BUILD))
 
-eco1-views: STAGE_DIR := $(ECO1_BUILD)
 eco1-views: eco1-final
 	$(call run_stage,eco1_abstract,$(ECO1_BUILD)/final.odb $(ECO1)/flow/scripts/views.tcl,\
-	  $(ECO1_VIEWS)/$(DESIGN)_fast.spef,$(call ECO1_VIEW_RUN,abstract))
+	  $(ECO1_VIEWS)/$(DESIGN)_fast.spef,$(call ECO1_VIEW_RUN,abstract),$(ECO1_BUILD))
 	$(call run_stage,eco1_slow,$(ECO1_VIEWS)/$(DESIGN)_slow.spef $(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_slow.lib,\
-	  $(call ECO1_VIEW_RUN,slow))
+	  $(call ECO1_VIEW_RUN,slow),$(ECO1_BUILD))
 	$(call run_stage,eco1_typ,$(ECO1_VIEWS)/$(DESIGN)_typ.spef $(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_typ.lib,\
-	  $(call ECO1_VIEW_RUN,typ))
+	  $(call ECO1_VIEW_RUN,typ),$(ECO1_BUILD))
 	$(call run_stage,eco1_fast,$(ECO1_VIEWS)/$(DESIGN)_fast.spef $(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_fast.lib,\
-	  $(call ECO1_VIEW_RUN,fast))
-	$(call run_stage,eco1_sdc_func,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_func.sdc,$(call ECO1_VIEW_RUN,sdc_func))
-	$(call run_stage,eco1_sdc_mbist,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_mbist.sdc,$(call ECO1_VIEW_RUN,sdc_mbist))
-	$(call run_stage,eco1_sdc_shift,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_shift.sdc,$(call ECO1_VIEW_RUN,sdc_shift))
+	  $(call ECO1_VIEW_RUN,fast),$(ECO1_BUILD))
+	$(call run_stage,eco1_sdc_func,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_func.sdc,$(call ECO1_VIEW_RUN,sdc_func),$(ECO1_BUILD))
+	$(call run_stage,eco1_sdc_mbist,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_mbist.sdc,$(call ECO1_VIEW_RUN,sdc_mbist),$(ECO1_BUILD))
+	$(call run_stage,eco1_sdc_shift,$(ECO1_VIEW_DEPS),$(ECO1_VIEWS)/$(DESIGN)_shift.sdc,$(call ECO1_VIEW_RUN,sdc_shift),$(ECO1_BUILD))
 	cp $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final_power.v $(ECO1_VIEWS)/
 
 
