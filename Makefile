@@ -160,7 +160,8 @@ eco1: final eco1-synth
 	  $(ECO1_BUILD)/eco1_patch.tcl,python3 flow/krill_ofe/eco1_patch.py patch $(BUILD)/synth.v $(ECO1_BUILD)/synth.v \
 	    $(ECO1_BUILD)/eco1_cones_mapped.v $(ECO1_BUILD)/read_correction.v $(ECO1_BUILD)/eco1_changed.txt \
 	    $(ECO1_BUILD)/eco1_patch.tcl,$(ECO1_BUILD))
-	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl $(SDC_FILE) $(COMMON),\
+	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl flow/krill_ofe/eco1_opens.py \
+	  $(SDC_FILE) $(COMMON),\
 	  $(ECO1_BUILD)/route.odb,env ECO_SOURCE=$(BUILD) ECO_TARGET=$(ECO1_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco1.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1_rounds,$(ECO1_BUILD)/route.odb $(ECO1)/flow/scripts/eco.tcl,$(ECO1_BUILD)/eco.odb,\
 	  sh -c 'cd $(ECO1) && $(OPENROAD_RUN) flow/scripts/eco.tcl',$(ECO1_BUILD))

@@ -36,6 +36,7 @@ module read_correction (
   logic error_keep;
   logic bit0_released;
   logic bit1_released;
+  logic [31:0] stall_late;
 
   // request decode
   sg13g2_nor2_1  u_idle_write  (.A(reg_ack), .B(reg_we), .Y(idle_write));
@@ -59,11 +60,18 @@ module read_correction (
   sg13g2_nor2b_1 u_bit0        (.A(identity_read), .B_N(rdata_released[0]), .Y(bit0_released));
   sg13g2_or2_1   u_bit1        (.A(rdata_released[1]), .B(identity_read), .X(bit1_released));
 
+  // The read data registers are clocked later than the count, on the
+  // register port's tree: the count reaches them through a delay cell, or
+  // hold missed by 8 ps at the fast corner.
+  for (genvar k = 0; k < 32; k++) begin : g_late
+    sg13g2_dlygate4sd1_1 u_late (.A(stall_cycles[k]), .X(stall_late[k]));
+  end
+
   // read data
-  sg13g2_a21o_1  u_rdata0      (.A1(stall_read), .A2(stall_cycles[0]), .B1(bit0_released), .X(rdata_next[0]));
-  sg13g2_a21o_1  u_rdata1      (.A1(stall_read), .A2(stall_cycles[1]), .B1(bit1_released), .X(rdata_next[1]));
+  sg13g2_a21o_1  u_rdata0      (.A1(stall_read), .A2(stall_late[0]), .B1(bit0_released), .X(rdata_next[0]));
+  sg13g2_a21o_1  u_rdata1      (.A1(stall_read), .A2(stall_late[1]), .B1(bit1_released), .X(rdata_next[1]));
   for (genvar k = 2; k < 32; k++) begin : g_rdata
-    sg13g2_a21o_1 u_rdata (.A1(stall_read), .A2(stall_cycles[k]), .B1(rdata_released[k]), .X(rdata_next[k]));
+    sg13g2_a21o_1 u_rdata (.A1(stall_read), .A2(stall_late[k]), .B1(rdata_released[k]), .X(rdata_next[k]));
   end
 
   // address error

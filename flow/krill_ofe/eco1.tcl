@@ -80,18 +80,20 @@ proc pin_net {reference} {
   return $net
 }
 
-# An input port is taken after its port buffer, so that the port keeps one load.
+# An input port is taken after its port buffer where it has one; the new
+# loads of a port without one go behind a buffer of their own below.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
   set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm X] getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match input* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm X] getNet]
+      }
     }
   }
   return $net
@@ -262,6 +264,45 @@ foreach inst $added_registers {
 
 legalize_new
 
+# Each new cell then moves to the mean of the new cells on its nets and is
+# legalized again, four times over, which draws the cones together: from the
+# anchors alone the counter's cells spread over 300 by 200 um and its nets
+# carried 40 to 60 fF each. Start cells are left out of the mean, since a
+# cone cell pulled towards a distant state register drove 400 um of wire at
+# 4.3 ns of slew; a cell that drives a start register stays beside it.
+proc relax_new {cells} {
+  foreach inst $cells {
+    if {[start_load $inst] ne {}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && ![dict exists $::start_cells [$neighbour getName]]} {
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    }
+  }
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  relax_new $added_cells
+  legalize_new
+}
+
 # ----------------------------------------------------------------------------
 # Clock, reset and scan enable
 # ----------------------------------------------------------------------------
@@ -431,10 +472,11 @@ foreach {registers references} [list $port_registers $port_register_references \
 # of at most segment_length, each ordered nearest first, so that their scan
 # links stay short: a link to a chained register 400 um away put 0.2 pF on a
 # counter bit in a trial. Each segment goes in ahead of the nearest chained
-# register on the unit's clock tree, in a chain that has taken no segment
-# yet where one is near.
+# register on the unit's clock tree, each segment already in a chain
+# counting as chain_weight_um of distance, so that the chains grow alike.
 set segment_length 16
-set chain_weight_um 200.0
+set chain_weight_um 150.0
+set chain_segments [lrepeat $scan_chain_count 0]
 proc scan_successor {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -508,7 +550,7 @@ proc splice_segment {segment candidates} {
   set best {}
   foreach other $candidates {
     set chain [dict get $chain_of [$other getName]]
-    set distance [expr {[distance_um [$other getLocation] $point] + $::chain_weight_um * [lindex $chain_added $chain]}]
+    set distance [expr {[distance_um [$other getLocation] $point] + $::chain_weight_um * [lindex $::chain_segments $chain]}]
     if {$best eq {} || $distance < [lindex $best 1]} {
       set best [list $other $distance]
     }
@@ -528,6 +570,7 @@ proc splice_segment {segment candidates} {
     dict set chain_of [$inst getName] $chain
   }
   lset chain_added $chain [expr {[lindex $chain_added $chain] + [llength $segment]}]
+  lset ::chain_segments $chain [expr {[lindex $::chain_segments $chain] + 1}]
 }
 
 # A new register goes ahead of a chained register on its own clock tree, so
@@ -557,6 +600,66 @@ foreach {registers references} [list $port_registers $port_register_references \
 note "scan registers added by chain: $chain_added"
 
 global_connect
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Boundary buffers
+# ----------------------------------------------------------------------------
+# A start net that keeps its start loads hands its new loads to a buffer
+# beside its driver, or beside the port, so that the released paths see one
+# load more and the new cells' distance is the buffer's to drive. Clock,
+# reset and scan enable nets and the scan links are left alone.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+set boundary_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $start_nets [$net getName]]} {
+    continue
+  }
+  set new {}
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $start_cells [$inst getName]]} {
+      incr kept
+    } elseif {$pin ni {CLK RESET_B SCE SCD}} {
+      lappend new $iterm
+    }
+  }
+  set point [driver_location $net]
+  if {[llength $new] == 0 || $kept == 0 || $point eq {}} {
+    continue
+  }
+  set name eco1_boundary_$boundary_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm $new {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend added_cells $buffer
+  incr boundary_buffers
+}
+note "boundary: $boundary_buffers buffers"
 legalize_new
 
 # ----------------------------------------------------------------------------
@@ -624,15 +727,13 @@ legalize_new
 # ----------------------------------------------------------------------------
 # Repair of the patch
 # ----------------------------------------------------------------------------
-# Every start cell is held, and setup repair only sizes, so that it reaches
-# the patch alone, timed on placement estimates. The start cells stay held
-# in the database that this stage writes, so that the released repair
-# rounds after it can add and size new cells only: a start cell sized up in
-# place had no free site beside it and would have moved. Held nets stopped every
-# move on the patch's boundary pins (ODB-0372), and repair_design is left
-# to the rounds, since on estimates it would buffer routed start nets. The
-# patch's cells come from the synthesis at unit strength, and its counter
-# carry sets the worst path.
+# Every start cell is held, so that repair sizes and buffers the patch
+# alone, timed on placement estimates. A move that meets a held cell stops
+# the repair, which then sizes only. The start cells stay held in the
+# database that this stage writes, so that the released repair rounds after
+# it cannot size a start cell up in place: the released _58436_ on the read
+# path has no free site beside it and would have moved. repair_design is
+# left out, since on estimates it would buffer routed start nets.
 estimate_parasitics -placement
 set start_insts {}
 foreach inst [$block getInsts] {
@@ -644,9 +745,17 @@ foreach inst $start_insts {
   $inst setDoNotTouch 1
 }
 report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct \
-  -sequence sizeup
+if {[catch {repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct \
+              -max_buffer_percent $max_buffer_percent} message]} {
+  note "repair: full repair stopped ($message), sizing only"
+  repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct -sequence sizeup
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ns -max_utilization $utilization_max_pct \
+              -max_buffer_percent $max_buffer_percent} message]} {
+  note "repair: hold repair stopped ($message)"
+}
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] && $inst ni $added_cells} {
     lappend added_cells $inst
@@ -716,6 +825,191 @@ while {[check_antennas -report_file $report_dir/eco1_antennas_$pass.rpt] > 0 && 
   detailed_route -output_drc $report_dir/eco1_drc_$pass.rpt -droute_end_iter $droute_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/eco1_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Extraction and open nets
+# ----------------------------------------------------------------------------
+# Extraction runs on a copy of the database in a session of its own, since it
+# rewrites the wires, with the cut resistances and capacitance scales of the
+# released rounds. The detailed router can leave a rerouted net open without
+# a violation (clknet_4_8__leaf_clock_tap_NE10994, which a new leaf buffer
+# joined, in a trial), so the nets whose resistor network leaves pins apart
+# are routed again. The released rounds would do both, but their first
+# round stops on the held start cells (RSZ-3017).
+proc extract_apart {} {
+  global target_dir extraction_rules capacitance_scale eco_corners via_resistance
+  write_db $target_dir/eco1_extract.odb
+  set commands [list "read_db $target_dir/eco1_extract.odb"]
+  foreach {via resistance} $via_resistance {
+    lappend commands "\[\[ord::get_db_tech\] findLayer $via\] setResistance [expr {$resistance * 1000.0}]"
+  }
+  lappend commands "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $extraction_rules"
+  set applied 1.0
+  foreach corner $eco_corners {
+    set scale [dict get $capacitance_scale $corner]
+    set factor [expr {$scale / $applied}]
+    lappend commands "adjust_rc -cc_factor $factor -gndc_factor $factor" \
+      "write_spef $target_dir/eco1_$corner.spef"
+    set applied $scale
+  }
+  exec openroad -exit -no_init << [join $commands \n] >@ stdout 2>@ stderr
+  file delete $target_dir/eco1_extract.odb
+}
+
+proc route_opens {label} {
+  global block target_dir report_dir droute_iterations
+  for {set pass 0} {$pass < 3} {incr pass} {
+    extract_apart
+    set opens [exec python3 flow/krill_ofe/eco1_opens.py $target_dir/eco1_slow.spef]
+    note "open nets, $label pass $pass: [llength $opens] $opens"
+    if {[llength $opens] == 0} {
+      return
+    }
+    foreach name $opens {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $report_dir/eco1_drc_open_${label}_$pass.rpt -droute_end_iter $droute_iterations \
+      -verbose 1
+  }
+  error "nets still open after rerouting: $opens"
+}
+
+route_opens route
+
+# ----------------------------------------------------------------------------
+# Repair on extraction
+# ----------------------------------------------------------------------------
+# One round on the extracted parasitics. Every gate that drives 40 fF or more
+# on a path within the setup margin, start cells included, hands its loads to
+# a buffer beside it. On placement estimates the patch met timing within
+# 0.18 ns, but the released read path through the correction missed by
+# 0.04 ns at sign-off, and its worst stage was a released NOR2 driving 54 fF
+# of wire. repair_timing stopped here on a net with no global route
+# (RSZ-0074), so the buffers are put in directly.
+foreach corner $eco_corners {
+  read_spef -corner $corner $target_dir/eco1_$corner.spef
+}
+est::set_parasitics_src placement
+report_worst_slack -max -digits 3
+
+set path_load_pf 0.040
+proc slow_stage_nets {} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max $::setup_margin_ns -group_path_count 50 -endpoint_path_count 1 \
+    -fields {cap slew fanout} -digits 4
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*\d+\s+(\S+)\s+\S+\s+\S+\s+\S+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> load inst pin master]} {
+      continue
+    }
+    if {$load < $::path_load_pf || [string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set db_inst [$::block findInst [db_name $inst]]
+    if {$db_inst eq "NULL"} {
+      continue
+    }
+    set net [[$db_inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+remove_fillers
+set round_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set round_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set round_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set round_nets [$net getName] [lsort $pins]
+  }
+}
+global_route -start_incremental
+set stage_buffers 0
+foreach net [slow_stage_nets] {
+  set point [driver_location $net]
+  set name eco1_stage_$stage_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $buffered
+      $inst setDoNotTouch $held
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend added_cells $buffer
+  note "extracted repair: [$net getName] buffered by $name"
+  incr stage_buffers
+}
+legalize_new
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![dict exists $round_nets [$net getName]] || [dict get $round_nets [$net getName]] ne [lsort $pins]} {
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "extracted repair: $stage_buffers buffers, [dict size $changed] nets changed"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $report_dir/eco1_drc_repair.rpt -droute_end_iter $droute_iterations -verbose 1
+check_antennas -report_file $report_dir/eco1_antennas_repair.rpt
+route_opens repair
+foreach file [glob -nocomplain $target_dir/eco1_*.spef] {
+  file delete $file
+}
 
 # ----------------------------------------------------------------------------
 # Result
