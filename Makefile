@@ -125,7 +125,7 @@ ECO1_VIEWS    := $(ECO1_BUILD)/views
 ECO1_VIEW_DEPS = $(ECO1_BUILD)/final.odb $(ECO1)/flow/scripts/views.tcl $(wildcard constraints/*.sdc)
 ECO1_VIEW_RUN  = sh -c 'cd $(ECO1) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl'
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture
 
 eco1-src:
 	$(call run_stage,eco1_src,$(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1/design.py,$(ECO1)/design.json,\
@@ -187,6 +187,13 @@ eco1-views: eco1-final
 	cp $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final_power.v $(ECO1_VIEWS)/
 
 
+eco1-picture: eco1-final
+	$(call run_stage,eco1_picture,$(ECO1_BUILD)/final.def flow/krill_ofe/eco1_picture.py flow/scripts/picture.py,\
+	  $(ECO1_BUILD)/reports/eco1.png,\
+	  $(PYTHON) flow/krill_ofe/eco1_picture.py $(ECO1_BUILD)/final.def $(ECO1_BUILD)/reports/eco1.png,$(ECO1_BUILD))
+	@mkdir -p runs
+	cp $(ECO1_BUILD)/reports/eco1.png runs/eco1.png
+
 route-picture: final
 	$(call run_stage,route_picture,$(BUILD)/final.def flow/scripts/picture.py,$(BUILD)/reports/route.png,\
 	  $(PYTHON) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/reports/route.png routed)
@@ -241,7 +248,8 @@ include scripts/checks.mk
 ECO1_CHECKS = CHECK_ODB=$(ECO1_BUILD)/final.odb CHECK_PLACE_ODB=$(ECO1_BUILD)/final.odb \
               CHECK_NETLIST=$(ECO1_BUILD)/final.v CHECK_VIEWS=$(ECO1_VIEWS) \
               SIGNOFF_OUT=build/signoff/krill_ofe_eco1 CHECKS_WORK=build/checks_eco1 \
-              POWER_CONFIG=signoff/krill_ofe_eco1_power.toml POWER_NAME=krill_ofe_eco1
+              POWER_CONFIG=signoff/krill_ofe_eco1_power.toml POWER_NAME=krill_ofe_eco1 \
+              MBIST_NETLIST_ARGS="--id 4B4F4602"
 
 # Release 1.1 is built first. Its views and sign-off then run beside ECO 1's
 # stages and sign-off, at SIGNOFF_THREADS each.

@@ -42,9 +42,10 @@ that differs, in four steps.
    next-state logic by its structure, with internal names left out. It finds 6,855 register bits in both, 65 added
    and none removed, and 33 whose next state differs: ``reg_rdata[31:0]`` and ``ERRORS.ADDRESS``.
 2. The added registers (``u_flow_out.stall``, ``u_seq.stall_sum[31:0]``, ``u_seq.stall_cycles[31:0]``) take their
-   fan-in cones from the patched netlist, up to the registers, ports and macros of release 1.1. The cones are mapped
-   again for a third of the clock period (``eco1_cones``), because the block's synthesis, which times no wires, left
-   the counter's carry rippling through groups of three and four bits. Run 32 routed that ripple at 3.0 ns over.
+   fan-in cones from the patched netlist, up to the registers, ports and macros of release 1.1, and without its
+   buffers. The cones are mapped again for a third of the clock period (``eco1_cones``). In ABC's own model that
+   left them at 4.3 ns, as before, because the block's synthesis, which times no wires, had left the counter's carry
+   rippling through groups of three and four bits; placement and sizing close the path (section 6).
 3. The changed registers keep their released cones. A correction of 47 cells, drawn in cells in
    ``eco/eco1/read_correction.sv``, turns the released next states into the patched ones. A read of word 0x0B ORs
    ``stall_cycles`` into the read data, which the released multiplexer leaves 0 there. A read of word 0x00 turns bits
@@ -66,23 +67,30 @@ beside the derivation.
 .. table:: Cells added
 
    =========================  ==============================================================  ==========
-   Item                       Derivation                                                      Run 33
+   Item                       Derivation                                                      Run 37
    =========================  ==============================================================  ==========
    registers                  1 strobe, 32 count, 32 held count                               65
    counter cones              saturating 32-bit increment, clear, hold and load multiplexers  261
-   read correction            32 AND-OR cells, two identity bits, two word decodes, one mux   47
-   tie cells                  at most one of each value                                       0 to 2
+   read correction            32 AND-OR cells, 32 delay cells, two word decodes, two          79
+                              identity bits, one mux
    clock, reset, scan enable  one buffer for each group of up to 8 registers that finds no
                               existing net with room, for each of the three trees: at most
-                              3 x 9                                                           20
-   fanout buffers             one for each group of up to 8 new loads on a net past 8 loads   25
-   repair of the patch        sizing and buffers on the patch's own paths                     see 6
-   antenna diodes             a few on the longer new nets                                    see 6
+                              3 x 9                                                           22
+   boundary buffers           one for each start net that keeps its start loads and gains
+                              new ones, beside its driver: at most the cones' 73 and the
+                              correction's 9 boundary nets                                    30
+   fanout buffers             one for each group of up to 8 new loads on a net past 8 loads   16
+   patch repair               buffers of the setup repair on placement estimates              2
+   stage buffers              one for each gate on a path within the setup margin that
+                              drives 40 fF or more, after routing                             2
+   antenna diodes             a few on the longer new nets                                    2
+   total                                                                                      479
    =========================  ==============================================================  ==========
 
-The 65 registers take the eight scan chains from 6,621 to 6,686 flip-flops. Release 1.1 is 59.5% utilized. The
-counter and its cones need about 3,500 um2 and go round the output counter's registers in the spine's north, where
-free sites within about 60 um hold them. The correction goes beside the read data registers.
+Sign-off counts 477 of these 479 new instances as cells added in run 37. The 65 registers take the eight scan chains from 6,621 to 6,686 flip-flops. Release 1.1 is 59.5% utilized, and
+ECO 1 59.7% (cell area 995,859 um2 against 987,186). The counter and its cones need about 3,500 um2 and lie within
+about 130 by 100 um round the output counter's registers in the spine's north. Each AND-OR cell of the correction
+sits beside its read data register.
 
 4 Clock, reset and scan enable
 ==============================
@@ -95,17 +103,20 @@ neighbours. Registers that find no such net share a new buffer of the leaves' si
 level up that has a load to spare, so that the new leaf is as deep as the others. The same rule, one level down,
 serves the reset and the scan enable, whose new buffers hang on a tree net with a load to spare.
 
-Release 1.1's clock insertion is at most 2.328 ns at the slow corner. A new leaf at the same depth stays within the
-3.0 ns cap. The own insertion check measures it on the ECO database.
+In run 37 the strobe found no leaf of the flow port tree with room within reach and got a leaf of its own, 4
+counter registers joined leaves with room, and the other 60 share 8 new leaves. Release 1.1's clock insertion is at most 2.328 ns at the slow corner, and a new leaf at
+the same depth stays within the 3.0 ns cap. The own insertion check measures it on the ECO database.
 
 5 Scan
 ======
 
 The chains are traced from each scan input through the scan data pins, past buffers and delay cells. The new
 registers of each unit are cut into segments of at most 16, each ordered nearest first, and each segment goes in
-ahead of the nearest chained register on the same clock tree, in a chain that has taken no segment where one lies
-near. The scan links then stay within the cluster. Run 32 linked each new register alone and put 0.2 pF of scan wire
-on one counter bit. The chains stay eight, and the own scan shift simulation runs through every one.
+ahead of the nearest chained register on the same clock tree, each segment already in a chain counting as 150 um
+of distance. The scan links then stay within the cluster. Run 32 linked each new register alone and put 0.2 pF of
+scan wire on one counter bit. In run 37 two chains took 32 registers each and one took the strobe, so the longest
+chain has 860 flip-flops against 828. The chains stay eight, and the own scan shift simulation runs through every
+one.
 
 6 Timing of the new paths
 =========================
@@ -131,11 +142,15 @@ uncertainty.
    ==============================================  ====================================================  =========
 
 The port paths' budgets are the period less the input budget (3.5 ns for the flow stream, 4.3 ns for the register
-port) and the setup uncertainty, counted from the mean clock arrival at the port registers. The counter's carry is the longest new path, and the released read path the tightest. Before routing, ``eco1.tcl``
+port) and the setup uncertainty, counted from the mean clock arrival at the port registers. The counter's carry is the longest new path, and the released read path the tightest: it had 0.15 ns to spare at
+``reg_rdata[7]`` (run 35), against the AND-OR cell's 0.18 ns. Before routing, ``eco1.tcl``
 holds every start cell and sizes the patch alone on placement estimates. The start cells stay held in the routed
 database, so that the block's own repair rounds (``flow/scripts/eco.tcl``), which run next on the ECO's extraction as
 in release 1.1, add and size new cells only. A start cell sized up in place can find no free site beside it: the
-released ``_58436_`` on the read path abuts start cells on both sides, and its next size is 1.44 um wider.
+released ``_58436_`` on the read path abuts start cells on both sides, and its next size is 1.44 um wider. The
+rounds' first round stops at RSZ-3017 on a held load and keeps round 0, so ``eco1.tcl`` also does the rounds' two
+other duties after routing: it extracts a copy, routes open nets again, and buffers each gate that drives 40 fF or
+more on a path within the setup margin (run 37: the released ``_58423_`` on the read path and ``_44070_``).
 
 7 Frozen figures and ceilings
 =============================
@@ -165,11 +180,11 @@ from section 3.
    ==================  =======  ===================================================================================
    ``cells_moved``     0        no start cell moves
    ``cells_removed``   0        no start cell is removed; the correction keeps the released cones
-   ``cells_added``     600      the 434 to 460 cells of section 3, the patch's repair, diodes, and the repair rounds'
-                                buffers, at most about 100 together
-   ``nets_rerouted``   1,000    each added cell's output net, about 460, each start net that gains or loses a pin
-                                (the cones' 73 boundary nets, the correction's 40 inputs, the 33 released next
-                                states, about 60 tree nets and 10 scan links), and the repair rounds' nets
+   ``cells_added``     600      the 475 cells of section 3 without diodes and repair buffers, and up to about 100
+                                diodes, stage and repair buffers
+   ``nets_rerouted``   1,000    each added cell's output net, about 470, each start net that gains or loses a pin
+                                (the boundary buffers' 30 nets, the 33 released next states, about 60 tree nets and
+                                10 scan links), and the nets of the stage buffers
    ==================  =======  ===================================================================================
 
 8 Verification

@@ -51,6 +51,13 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    30   74f1ef5  global route, one repair round      -0.767    -11.59    +0.050  0         -    985,439     55,307  ``r11_release.rst``
    30   74f1ef5  ECO, round 2 kept                   -0.034 E  -0.03 E   +0.011  -         0    987,186     55,466  ``r11_release.rst``
    30   74f1ef5  final, sign-off                     +0.172 S  -         pass S  -         0    987,186     55,466  ``r11_release.rst``
+   31   -        ECO 1 trial, cells at pin means     -7.138    -         -       -         -    -           -       ``r12_eco1.rst``
+   32   -        ECO 1 trial, cells at their units   -3.031 E  -72.20 E  -0.024  -         0    -           -       ``r12_eco1.rst``
+   33   -        ECO 1, start cells held             -2.548 E  -43.19 E  -0.035  -         0    -           -       ``r12_eco1.rst``
+   34   -        ECO 1, cells drawn together         -0.238 S  -         -0.008  -         0    -           -       ``r12_eco1.rst``
+   35   -        ECO 1, boundary buffers, sign-off   -0.036 S  -         +0.040  -         0    995,806     55,942  ``r12_eco1.rst``
+   36   -        ECO 1, repair on extraction         -0.050 E  -         -       -         0    -           -       ``r12_eco1.rst``
+   37   02e6674  ECO 1, stage buffers, sign-off      +0.030 S  -         +0.045  -         0    995,859     55,945  ``r12_eco1.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -65,7 +72,10 @@ working tree after commit 9da9095 with the reset and tck trees that commit cdb06
 come from its netlist and timing checks run again with ``--only`` after the final stage of commit ce6faab (hold
 -0.011 ns at the fast corner); DRC is the detailed router's count after the antenna rounds. E marks the ECO
 stage's own extraction (sign-off's rules, cut resistance and capacitance scale, kit Liberty, slow and fast corners
-loaded together). Run 25's ECO rounds ran on its routed database from the working tree; run 26 is a scratch run of
+loaded together). Runs 31 to 37 start from run 30's final database; 31 and 32 ran ``eco1.tcl`` by hand, 33 to 37
+are ``make eco1-views`` from the working tree, and run 37's content is commit 02e6674. Run 31's figure is a slow-corner
+timing report on the ECO's extraction. Run 34's and 35's hold are sign-off's at the fast corner, run 35's is also its
+complete sign-off run. Run 25's ECO rounds ran on its routed database from the working tree; run 26 is a scratch run of
 the fitted model with a full reroute after repair; run 27, a clean clone of commit 2b58319, stopped in its second
 global-route repair round (GRT-0232); run 28 is a clean clone whose stages up to routing ran on the flow files of commit 627ebe9 and whose ECO
 and later stages ran after the clone moved to the commit shown, which changes no input of an earlier stage (the

@@ -361,10 +361,13 @@ BUS_NOTICE = [
 ]
 NOISE = BUS_NOTICE + [r".*: \$finish called at \d+ \(\d+\w+\)"]
 
+# ID register value of the release under test (--id)
+IDENTITY = "4B4F4601"
+
 
 def simulate(label, netlist, library, sdf, work, timeout):
     binary = work / f"{label}.vvp"
-    command = ["iverilog", "-g2012", "-s", "mbist_netlist_tb", "-o", str(binary)]
+    command = ["iverilog", "-g2012", "-s", "mbist_netlist_tb", "-o", str(binary), f"-DID_EXPECTED=32'h{IDENTITY}"]
     if sdf is None:
         command += ["-DFUNCTIONAL"]
     else:
@@ -490,7 +493,10 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="Verilog model in place of the kit's")
     parser.add_argument("--work", default="/var/cache/krill-ofe/work/checks/mbist_netlist")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--id", default="4B4F4601", help="ID register value of the release under test, in hex")
     options = parser.parse_args()
+    global IDENTITY
+    IDENTITY = f"{int(options.id, 16):08X}"
 
     root = Path(options.root)
     work = Path(options.work)

@@ -14,7 +14,11 @@ module mbist_netlist_tb;
   localparam int          GROUPS           = 4;
   localparam int          MARCH_OPERATIONS = 10;
   localparam int          BACKGROUNDS      = 2;
+`ifdef ID_EXPECTED
+  localparam logic [31:0] ID_VALUE         = `ID_EXPECTED;
+`else
   localparam logic [31:0] ID_VALUE         = 32'h4B4F_4601;
+`endif
   localparam logic [7:0]  ADDR_ID          = 8'h00;
   localparam logic [7:0]  ADDR_CTRL        = 8'h04;
   localparam logic [7:0]  ADDR_STATUS      = 8'h0C;

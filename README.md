@@ -16,65 +16,91 @@ placement of run 24 is in `runs/place.png`.
 
 ## Status
 
-The design is **signed off**: **release 1.1** is commit 9feec41, and its release run (`signoff run --release`)
-ended **SIGNOFF PASS** with 30 checks passed (lock, frozen, rebuilt and levels had nothing to judge in the clone).
-It is built with two lanes from commit dc91f33, as the requirements allow when the trial synthesis needs them, and
+**Release 1.1** (commit 9feec41, run 30) is **signed off**: its release run (`signoff run --release`) ended
+**SIGNOFF PASS** with 30 checks passed. **Release 1.2** is release 1.1 with ECO 1, which adds the read-only register
+`STALL_CYCLES` at 0x2C and raises `ID` to 0x4B4F4602 (doc/interface.rst, section 5.2; doc/eco1.rst). ECO 1 is a
+functional ECO on release 1.1's routed database, and its sign-off run on run 37's database is described below. The
+design is built with two lanes from commit dc91f33, as the requirements allow when the trial synthesis needs them, and
 the limit is 19,000 cycles a tile pair.
 
-Its figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 with an empty build folder:
-every stage from synthesis to the GDS and the hand-off views at eight threads (2 h 0 min), then the sign-off run,
-the power windows and the project's own checks, 3 h 44 min in all (`runs/r11_release.rst`). The sign-off run inside it
-ended **SIGNOFF PASS** (30 passed; its record check compared 34 figures with release 1.0's record). The record run
-(`signoff run --record`, SIGNOFF PASS) on the same database wrote `runs/signoff.csv`, which commit 9feec41 adds; that
-commit changes nothing else. The locked limits in this checkout equal the lock (`signoff lock`: LOCK PASS). CI
-(`.ci/run` in a fresh clone with an empty HOME) passed 3 of 3 on commit 8ba2aa1 in 8.5 minutes.
+ECO 1 keeps release 1.1's RTL and scripts as released, so that `make` rebuilds release 1.1 and signs it off from the
+same checkout. Its RTL and bench changes are the patches `eco/eco1/rtl.patch` and `eco/eco1/tb.patch`, which
+`make eco1-src` applies to a copy in `build/eco1`. `make eco1-views` finds the changed registers, builds the netlist
+patch, runs `flow/krill_ofe/eco1.tcl` on release 1.1's final database, then the released repair rounds, final stage,
+GDS and views inside the copy. `signoff/krill_ofe_eco1.toml` signs it off with the same limits, a `[frozen]` table
+(ports, pins, pin order, outline, placement) and goals on the frozen figures. Run 37 (`runs/r12_eco1.rst`) is
+`make eco1-views` at commit 02e6674's content on run 30's final database. Its sign-off run with `--record` ended **SIGNOFF PASS** with 31 checks passed (rebuilt and levels not applicable, record writing its 32 figures to `runs/signoff.csv`), and the project's own checks on its database pass, 7 of 8 so far: check-insertion (2.340 ns), check-em (0.766 of the derated limit), check-ir (0.512% at 1.25 times peak), check-scan-shift (8 chains, 6,686 flops), check-four-state, check-outline and check-views (16 items). check-mbist-netlist failed its first run on the ID register, whose expected value its bench held at release 1.1's 0x4B4F4601; it now takes the release's ID as an argument (`--id`), and its second run on run 37's netlist had not ended at this commit. `make power-windows` on ECO 1 measured 63.45 mW in the sweeps and 43.17 to 50.96 mW in the MBIST groups. The release run of release 1.2 has not run yet (Open items).
 
-The project's own checks inside run 30's `make signoff` pass, 8 of 8: check-insertion (2.328 ns), check-em
-(0.760 of the derated limit), check-ir (0.503% at 1.25 times peak), check-scan-shift (8 chains, 6,621 flops),
-check-four-state, check-outline, check-mbist-netlist (all four groups through the TAP on the routed netlist with
-SDF at the slow and fast corners) and check-views (12 items). `make power-windows` measured 70.07 mW in the warp
-pass, 62.86 mW in the sweeps and 42.56 to 50.35 mW in the four MBIST groups.
+Release 1.1's figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 with an empty build
+folder: every stage from synthesis to the GDS and the hand-off views at eight threads (2 h 0 min), then the sign-off
+run, the power windows and the project's own checks, 3 h 44 min in all (`runs/r11_release.rst`). The record run
+(`signoff run --record`, SIGNOFF PASS) on the same database wrote release 1.1's rows of `runs/signoff.csv`. The locked
+limits and the locked RTL in this checkout equal the lock (`signoff lock`: LOCK PASS). CI (`.ci/run` in a fresh clone
+with an empty HOME) passed 5 of 5 on commit d636bf5 in 11.1 minutes, with the patched copy's lock, design, bench,
+coverage and mutants as a step of its own.
 
-Release 1.0 (commit c483949, run 28) was not signed off: flow bank 5's `A_DOUT[18]` carried 64.04 fF against its
-64 fF limit. The ECO stage now buffers macro outputs whose extracted load reaches 58 fF (commit aa5f2c8); run 30's
-worst macro output is 57.59 fF. Commit 74f1ef5 writes the Liberty timing models without the input driving cell,
-which `write_timing_model` had counted into every clock arc.
+The hand-off views of both releases declare VDD and VSS as supply pins (`pg_pin` with a voltage map), and
+`make check-views` holds the LEF, the Liberty models and the netlist to the same supplies (commit de70ebc); release
+1.1's views were rebuilt from run 30's database and pass, 16 of 16.
 
-Run 28 is the first run with the wire model fitted to sign-off's extraction and the ECO stage after detailed
-routing (`runs/r09_correlation.rst`). Run 25's flow had read -0.493 ns where sign-off read -2.295 ns; run 30's
-routed database read -0.336 ns on the ECO's extraction before repair and -0.034 ns after it, and sign-off reads
-+0.172 ns.
+The targets are listed below against the latest measured figures of each release. Every figure names the run (see
+`runs/README.rst`).
 
-**RTL freeze** is declared again at commit dc91f33, which sets two lanes. The outline is fixed from it at 53.0%
-starting utilization: a 3:2 die of 2,458.08 x 1,640.52 um (4,032,529 um2), derived in the Specification, section 9.
-One RTL change followed, with its reason from run 19's rtl check (the specification, section 9, says which).
+| Target | Limit | Release 1.1 (run 30) | Release 1.2 (run 37) | Source |
+|---|---|---|---|---|
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.172 ns (func and mbist), +7.419 ns (shift) | +0.030 ns (func and mbist), +7.416 ns (shift) | sign-off |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.045 ns at the fast corner | +0.045 ns at the fast corner | sign-off |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.328 ns slow, 1.109 ns fast | 2.340 ns slow, 1.118 ns fast | `make check-insertion` |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | pass (port skew 0.312 ns against 0.5) | pass (port skew 0.411 ns against 0.5) | sign-off sdc, constrained, exceptions, clocks |
+| Clock slew | <= 150 ps | 88.8 ps at the typical corner | 88.8 ps at the typical corner | sign-off |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% and 0.380% at the peak (1.6% bar); 0.503% at 1.25 x | 0.409% at the peak; 0.512% at 1.25 x | sign-off ir and `make check-ir` |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 at 0.760 of the derated limit, TopVia1 0.508 | worst VDD Metal1 at 0.766, TopVia1 0.384 | `make check-em` |
+| MBIST load by macro column | <= functional peak of the column | at most 0.93 | at most 0.93 | `make power-windows`, `make check-em` |
+| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | 17,552 | sign-off bench |
+| Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | bench 13/13, coverage and mutants pass | sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty limits | no pin over; worst macro output 57.59 fF against 64 | no pin over; worst macro output 57.59 fF against 64 | sign-off |
+| Layout (DRC, LVS, antenna, routing) | clean | the kit's deck 0 markers, LVS matches | the kit's deck 0 markers, LVS matches, antenna and routing pass | sign-off |
+| Die area | 4,000,000 to 4,080,000 um2 | 4,032,529 um2 | 4,032,529 um2 (frozen outline) | sign-off |
+| ECO: start cells moved, removed | 0, 0 | - | 0, 0 | sign-off frozen and goals |
+| ECO: cells added, nets rerouted | <= 600, <= 1,000 | - | 477, 804 | sign-off frozen and goals |
 
-The targets are listed below against the latest measured figures. Every figure names the run (see `runs/README.rst`)
-and the commit it came from.
+Sizes: release 1.1 has 38,930 logic cells by sign-off's count and 55,451 placed cells (run 30), cell area
+987,186 um2, 59.5% of the core; release 1.2 has 55,945 instances by the flow's count and cell area 995,859 um2, 59.7%
+(run 37). The plan estimated 32,500; the Specification, section 13, gives the reasons, and
+`runs/r01_first_synthesis.rst` the lane decision.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.172 ns (func and mbist), +7.419 ns (shift) | run 30 sign-off (74f1ef5) and release run (9feec41) |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.045 ns at the fast corner, +0.215 ns at the slow | run 30 sign-off and release run |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.328 ns at the slow corner and 1.109 ns at the fast, every mode, on sign-off's SPEF | `make check-insertion`, run 30 |
-| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | sdc, constrained, exceptions and clocks (port skew 0.312 ns against 0.5) pass | run 30 sign-off and release run |
-| Clock slew | <= 150 ps | 88.8 ps at the typical corner | run 30 sign-off and release run |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% (VSS) and 0.380% (VDD) at the peak, against 1.6% (sign-off ir); 0.503% and 0.475% at 1.25 x peak | run 30 sign-off and `make check-ir` |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 rail at 0.760 of the derated limit, worst via TopVia1 at 0.508, in the warp window (the larger peak, 70.07 mW) | `make check-em`, run 30 |
-| MBIST load by macro column | <= functional peak of the column | at most 0.93 (east column, groups 0 and 1), against the sweep window's 23.2 mW there | `make power-windows` and `make check-em`, run 30 |
-| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | run 30 sign-off (bench) and release run |
-| Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | run 30 sign-off and release run |
-| Electrical (slew, capacitance, fanout) | Liberty limits | no pin over; worst capacitance 57.59 fF against 64 (`u_flow_6` `A_DOUT[16]`, slow) | run 30 sign-off and release run |
-| Layout (DRC, LVS, antenna, routing) | clean | the kit's deck 0 markers (862 rules), LVS matches, antenna and routing pass | run 30 sign-off and release run |
-| Die area | 4,000,000 to 4,080,000 um2 | 4,032,529 um2 | run 30 sign-off (placement) |
-
-Sizes: 38,930 logic cells by sign-off's count (buffers and ties aside; 39,145 by the flow's) and 55,451 placed
-cells after the ECO (run 30), cell area 987,186 um2, 59.5% of the core. The plan estimated 32,500; the
-Specification, section 13, gives the reasons, and `runs/r01_first_synthesis.rst` the lane decision.
+**RTL freeze** is declared at commit dc91f33, which sets two lanes, and the outline is fixed from it: a 3:2 die of
+2,458.08 x 1,640.52 um, derived in the Specification, section 9. Release 1.1's RTL is now locked in `rtl/`, and every
+later change is an ECO patch. Release 1.0 (commit c483949, run 28) was not signed off; its history is in
+`runs/r10_release.rst`.
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` does not exist. The following weaknesses stand:
+No sign-off item is open, and `signoff/pending` does not exist. The following work has not run yet:
+
+- One `make signoff` from an empty build folder that builds release 1.1 and ECO 1 and signs off both. `make signoff`
+  now builds release 1.1, then runs its sign-off beside ECO 1's stages and sign-off (`signoff-release` and
+  `signoff-eco1`, seven sign-off threads each), but it has not been run whole: release 1.2's figures come from run 37
+  on run 30's database, which `make` keeps since its inputs are unchanged.
+- The release run of release 1.2 (`signoff run signoff/krill_ofe_eco1.toml --release`) on the commit that records
+  its figures.
+
+The following weaknesses stand:
+
+- ECO 1: the released repair rounds do no repair on the ECO's database. With every start cell held, their first round
+  stops at RSZ-3017 (a buffer before a held load) and keeps round 0, so `eco1.tcl` extracts, routes open nets again
+  and buffers slow stages itself (`runs/r12_eco1.rst`). Its setup repair on placement estimates stops on the first
+  hold-repair move that meets a held cell (RSZ-3009), so the patch's hold is left to the delay cells of the
+  correction and to sign-off.
+- ECO 1: `STALL_CYCLES` saturation at 2^32 - 1 is not tested, as for `OUTPUT_CYCLES` (2^32 stalled cycles, about
+  37 s at 115 MHz). With both counters saturated, `STALL_CYCLES` can exceed `OUTPUT_CYCLES` - 1,024: the Interface
+  Specification states the bound while `OUTPUT_CYCLES` is below 2^32 - 1 (design review E6).
+- ECO 1: the bench's stall checks leave bits 17 to 31 of `STALL_CYCLES` at 0 in every run (the wide-counter run
+  reaches 131,071), and the window terms of the stall counter cannot be seen at the ports (by reading the RTL).
+- ECO 1: two scan chains took 32 new registers each, so the longest chain has 860 flip-flops against 828.
+- ECO 1 mutants pass sign-off's bars with eight survivors: release 1.1's seven and survivor 6 (`u_warp.bank_pixel`
+  never reset), which sign-off had set aside by rule on release 1.1 and drew on the patched copy; `bank_pixel`
+  reloads every cycle and is used only under a reset valid, so the ports cannot show it (by reading the RTL).
 
 - Mutants: sign-off's mutant check passes, but its notes list seven survivors (run 30). Survivors 10, 15, 20 and 98
   change clock-gate enables (a BIST group gate, the warp and MBIST gates left open, the warp gate's enable term),
@@ -91,7 +117,6 @@ No sign-off item is open, and `signoff/pending` does not exist. The following we
   estimate on the routed database and are not timing figures; the ECO's table and sign-off are.
 - The detailed router leaves clock nets open in ECO rounds without reporting a violation; the ECO finds them in the
   extracted SPEF and routes them again (three in run 30's first round).
-- The Liberty views write VDD and VSS as plain input pins, not as supply pins.
 - Sign-off times with the platform's Liberty, which reads 0.13 to 0.20 ns faster than the kit's Liberty that the flow
   and the ECO use; the flow's figures are the conservative ones.
 
@@ -99,7 +124,8 @@ No sign-off item is open, and `signoff/pending` does not exist. The following we
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), integration datasheet (`integration.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), integration datasheet (`integration.rst`), design review (`design_review.rst`), ECO 1 specification (`eco1.rst`) |
+| `eco/eco1/` | ECO 1's RTL and bench patches, the drawn read correction and the patched copy's design description |
 | `rtl/` | SystemVerilog, one module a file; `ofe_pkg.sv` sets `LANES = 2` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, test-tile generator, rsqrt table generator |
@@ -121,12 +147,16 @@ Python 3 runs the model.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of ECO 1's patched copy, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later stages, each from the previous stage's database (`grt`: global route, repair, antennas; `route`: fill, detailed route, antenna rounds; `eco`: repair rounds on extracted parasitics) |
 | `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF and Liberty at the slow, typical and fast corners, SDC per mode, GDS and both netlists |
 | `make check-views` | the views read back: pin lists, each mode's SDC on the sign-off netlist, SPEF corners |
-| `make signoff` | every stage to the GDS and the views, then `signoff run`, the power of the warp and MBIST windows (`make power-windows`) and the project's own checks (`make own-checks`) |
+| `make signoff` | release 1.1 to the GDS, then side by side: its views, `signoff run`, power windows and own checks (`signoff-release`), and ECO 1's stages, views, `signoff run`, power windows and own checks (`signoff-eco1`) |
+| `make eco1-src` | the patched copy in `build/eco1` (release 1.1's RTL, bench and scripts with `eco/eco1/*.patch` applied) |
+| `make eco1-views` | ECO 1 on release 1.1's final database: changed registers, netlist patch, `eco1.tcl`, the released rounds, final stage, GDS and views in `build/eco1/build/krill_ofe` |
+| `make eco1-picture` | `runs/eco1.png`, the ECO's cells on the routed layout |
+| `signoff run signoff/krill_ofe_eco1.toml` | ECO 1's sign-off |
 | `make power-windows` | power of the final database in the finest level's warp pass and in each MBIST group's run (`signoff/krill_ofe_power.toml`) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/krill_ofe.toml` | the sign-off |
