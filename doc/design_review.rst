@@ -206,7 +206,7 @@ before the ECO's database was built by ``make``. Trial databases of the ECO on r
      - serious
      - Goals on ``cells_removed`` (0), ``cells_added`` (600) and ``nets_rerouted`` (1,000), as the ECO 1
        Specification, section 7, derives them.
-     - ``signoff`` goals of ``signoff/krill_ofe_eco1.toml``
+     - ``signoff`` goals of ``signoff/krill_ofe_eco1.toml``: run 37, 477 added, 0 removed, 804 nets
    * - E2
      - The read correction sat at the centre of the read data registers, 250 um from the released next-state
        driver of ``reg_rdata[15]``, and added a NAND after it. The path from ``reg_addr[6]`` had 0.40 ns to spare in
@@ -214,7 +214,8 @@ before the ECO's database was built by ``make``. Trial databases of the ECO on r
      - serious
      - The correction is drawn in cells: each released next state passes one ``sg13g2_a21o_1`` on its fast input,
        placed beside its own register. The specification's path table budgets the released path with it.
-     - ``signoff`` timing of ECO 1; the ECO stage's report of the patch's worst slack
+     - ``signoff`` timing of ECO 1: run 35 still missed by 36 ps at ``reg_rdata[7]``, and run 37, with a buffer
+       after the released NOR2 that drove 54 fF on that path, passed (+0.030 ns)
    * - E3
      - The released repair rounds size start cells up and then let the detailed placer move them. The released
        ``_58436_`` abuts start cells on both sides and its next size is 1.44 um wider, so a round that sized it
@@ -222,14 +223,15 @@ before the ECO's database was built by ``make``. Trial databases of the ECO on r
      - serious
      - ``eco1.tcl`` leaves every start cell held (dont-touch) in the database that it writes, so that the rounds add
        and size new cells only.
-     - ``signoff`` frozen check and the ``cells_moved`` goal of ECO 1
+     - ``signoff`` frozen check and the ``cells_moved`` goal of ECO 1: 0 moved, 0 resized in run 37. The rounds'
+       first round then stops at RSZ-3017 (README, Open items).
    * - E4
      - The strobe's gate read ``m_flow_tvalid`` at the output pin and was placed at the counter: 0.31 pF of new wire
        on the port net, 0.94 ns of slew at the pin, in run 32.
      - minor
      - Cones follow output ports back to their register, and the cells that serve only the strobe are placed
        beside it.
-     - ``signoff`` timing and electrical checks of ECO 1
+     - ``signoff`` timing and electrical checks of ECO 1: pass in run 37
    * - E5
      - The path table gave the ports' paths 5.2 and 4.3 ns, leaving out the setup uncertainty and, for the register
        port, the input budget itself.
