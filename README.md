@@ -29,14 +29,14 @@ same checkout. Its RTL and bench changes are the patches `eco/eco1/rtl.patch` an
 patch, runs `flow/krill_ofe/eco1.tcl` on release 1.1's final database, then the released repair rounds, final stage,
 GDS and views inside the copy. `signoff/krill_ofe_eco1.toml` signs it off with the same limits, a `[frozen]` table
 (ports, pins, pin order, outline, placement) and goals on the frozen figures. Run 37 (`runs/r12_eco1.rst`) is
-`make eco1-views` at commit 02e6674's content on run 30's final database. Its sign-off run with `--record` ended **SIGNOFF PASS** with 31 checks passed (rebuilt and levels not applicable, record writing its 32 figures to `runs/signoff.csv`), and the project's own checks on its database pass, 7 of 8 so far: check-insertion (2.340 ns), check-em (0.766 of the derated limit), check-ir (0.512% at 1.25 times peak), check-scan-shift (8 chains, 6,686 flops), check-four-state, check-outline and check-views (16 items). check-mbist-netlist failed its first run on the ID register, whose expected value its bench held at release 1.1's 0x4B4F4601; it now takes the release's ID as an argument (`--id`), and its second run on run 37's netlist had not ended at this commit. `make power-windows` on ECO 1 measured 63.45 mW in the sweeps and 43.17 to 50.96 mW in the MBIST groups. The release run of release 1.2 has not run yet (Open items).
+`make eco1-views` at commit 02e6674's content on run 30's final database. Its sign-off run with `--record` ended **SIGNOFF PASS** with 31 checks passed (rebuilt and levels not applicable, record writing its 32 figures to `runs/signoff.csv`), and the project's own checks on its database pass, 8 of 8: check-insertion (2.340 ns), check-em (0.766 of the derated limit), check-ir (0.512% at 1.25 times peak), check-scan-shift (8 chains, 6,686 flops), check-four-state, check-outline, check-mbist-netlist (all four groups through the TAP at the slow and fast corners with SDF) and check-views (16 items). check-mbist-netlist failed its first run on the ID register, whose expected value its bench held at release 1.1's 0x4B4F4601; it now takes the release's ID as an argument (`--id`). `make power-windows` on ECO 1 measured 63.45 mW in the sweeps and 43.17 to 50.96 mW in the MBIST groups. The release run of release 1.2 has not run yet (Open items).
 
 Release 1.1's figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 with an empty build
 folder: every stage from synthesis to the GDS and the hand-off views at eight threads (2 h 0 min), then the sign-off
 run, the power windows and the project's own checks, 3 h 44 min in all (`runs/r11_release.rst`). The record run
 (`signoff run --record`, SIGNOFF PASS) on the same database wrote release 1.1's rows of `runs/signoff.csv`. The locked
 limits and the locked RTL in this checkout equal the lock (`signoff lock`: LOCK PASS). CI (`.ci/run` in a fresh clone
-with an empty HOME) passed 5 of 5 on commit d636bf5 in 11.1 minutes, with the patched copy's lock, design, bench,
+with an empty HOME) passed 5 of 5 on commit bcf4e0f in 10.8 minutes, with the patched copy's lock, design, bench,
 coverage and mutants as a step of its own.
 
 The hand-off views of both releases declare VDD and VSS as supply pins (`pg_pin` with a voltage map), and
