@@ -244,4 +244,5 @@ before the ECO's database was built by ``make``. Trial databases of the ECO on r
      - minor
      - The Interface Specification states the bound while OUTPUT_CYCLES is below 2^32 - 1, and the exception is an
        open item.
-     - not testable at the ports in a bench run (2^32 cycles, about 37 s at 115 MHz); README, Open items
+     - not testable at the ports in a bench run (2^32 cycles, about 37 s at 115 MHz); ``make check-saturation``
+       proves both counters' saturation and the bound below it in two parts (ECO 1 Specification, section 8.1)

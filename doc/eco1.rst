@@ -1,6 +1,6 @@
-============================
+=============================
 krill-ofe ECO 1 Specification
-============================
+=============================
 
 1 Change
 ========
@@ -192,7 +192,85 @@ from section 3.
 
 The patched bench checks ``STALL_CYCLES`` against its own count of stalled output cycles after every pair, 0 in the
 workload run, the bound against ``OUTPUT_CYCLES``, a read in every cycle around the update, the write and
-address-error cases and the value after each reset, and reads the new ``ID``. Saturation at 2^32 - 1 is not tested,
-as for ``OUTPUT_CYCLES``: it needs 2^32 stalled cycles, about 37 s at 115 MHz, and the bench may not force internal
-state. The released bench still runs on release 1.1. ``signoff/krill_ofe_eco1.toml`` signs off the ECO with the
+address-error cases and the value after each reset, and reads the new ``ID``. Saturation at 2^32 - 1 is not reached
+by the bench, as for ``OUTPUT_CYCLES``: it needs 2^32 stalled cycles, about 37 s at 115 MHz, and the bench may not
+force internal state. Section 8.1 proves it instead. The released bench still runs on release 1.1. ``signoff/krill_ofe_eco1.toml`` signs off the ECO with the
 same limits as release 1.1, and the project's own checks run on the ECO database too.
+
+8.1 Formal proofs
+-----------------
+
+The saturation of both counters, bits 17 to 31 of ``STALL_CYCLES`` and the read of offset 0x2C are proved formally by
+``make check-saturation`` (``scripts/check_saturation.py``, checkers and SBY job in ``tests/formal``). The checkers are
+bound into the unmodified ``ofe_seq``, ``ofe_regs`` and ``ofe_flow_out``, of release 1.1 from ``rtl`` and of release 1.2
+from the patched copy in ``build/eco1``, which must exist. Every proof is unbounded. A counterexample, an undecided
+proof, a time-out or a property without a status fails the check. The property groups are listed below.
+
+.. table:: Formal proofs
+
+   ===============  ================  =================  ==============================================================
+   Group            Unit              Engine             Proved
+   ===============  ================  =================  ==============================================================
+   counter steps    ``ofe_seq``       ABC pdr            from any state and any inputs, for ``OUTPUT_CYCLES`` of both
+                                                         releases and ``STALL_CYCLES``: the accumulator increments by
+                                                         one in a counting cycle below 2^32 - 1, holds at 2^32 - 1,
+                                                         clears when a pair is taken and on reset, and holds otherwise;
+                                                         the register is loaded at the update with the count including
+                                                         that cycle and holds otherwise
+   phase counts     ``ofe_seq``       ABC pdr            from reset, in the cycle of ``pair_done``: ``OUTPUT_CYCLES``
+                                                         equals the cycles from ``output_start`` to the cycle before
+                                                         ``output_done``, and ``STALL_CYCLES`` the strobes that report
+                                                         those cycles, each clipped at 2^32 - 1; both registers hold
+                                                         between updates, and ``output_start`` never falls inside a
+                                                         phase
+   stall bound      ``ofe_seq``       k-induction, z3,   ``stall_sum`` never exceeds ``output_sum``, and
+                                      depth 3            ``STALL_CYCLES`` never exceeds ``OUTPUT_CYCLES``
+   stall strobe     ``ofe_flow_out``  ABC pdr            from any state: ``stall`` is high exactly in the cycle after a
+                                                         stalled stream cycle, and ``done`` exactly in the cycle after
+                                                         the handshake of the beat with ``m_flow_tlast``
+   stream beats     ``ofe_flow_out``  k-induction, z3,   from reset, with every start outside a stream: exactly 1,024
+                                      depth 3            handshakes from the start cycle to the cycle before ``done``,
+                                                         no ``done`` in a start cycle, and at most the window's cycles
+                                                         less 1,024 stalls unless the window passes 2^32 - 1 cycles
+   register reads   ``ofe_regs``      ABC pdr            from any state: a read of 0x28 or 0x2C first seen in one cycle
+                                                         is acknowledged in the next with all 32 bits of the counter's
+                                                         value in the cycle it was seen; in release 1.1 offset 0x2C
+                                                         reads 0 and sets ``ERRORS.ADDRESS``, in release 1.2 it leaves
+                                                         that bit as it was
+   covers           ``ofe_seq``       smtbmc, Yices,     a pair reaches the update with ``OUTPUT_CYCLES`` 4 and
+                                      depth 90           ``STALL_CYCLES`` 2 (step 72)
+   ===============  ================  =================  ==============================================================
+
+The counting cycle of the step proofs is a cycle of the output pass after its start cycle, for ``STALL_CYCLES`` with the
+strobe high. These conditions are written on the sequencer's state as the RTL forms them, so the step proofs show that
+the counters never wrap at any value but do not by themselves give the counts their meaning. The phase proofs do that at
+the sequencer's ports, against reference counts that wrap and keep a sticky carry instead of saturating. The covers run
+on Yices, which reaches step 72 in seconds, where z3 had not passed step 61 after 300 s in a trial run. The stall bound
+runs as k-induction because ABC pdr had not decided its 32-bit comparisons after 900 s in a trial run.
+
+The bound ``OUTPUT_CYCLES`` - 1,024 of the Interface Specification, section 5.2, is proved in two parts that the top
+level joins by direct wires (``output_start`` to ``start``, ``done`` to ``output_done``, ``stall`` to ``flow_stall``).
+The phase proof gives both registers as the counts of one window, and the stream proof bounds the stalls of that window
+by its cycles less 1,024, so ``STALL_CYCLES`` stays within ``OUTPUT_CYCLES`` - 1,024 for every value loaded while
+``OUTPUT_CYCLES`` is below 2^32 - 1. Each part assumes what the other proves: the phase proof that ``done`` never comes
+in a start cycle, the stream proof that a start never comes inside a stream. The sequencer's assertion depends on the
+flow output's only in earlier cycles, so the circular use is sound. The join itself rests on reading ``krill_ofe.sv``,
+not on one proof over both units. The reset values, both 0, lie outside the bound, which holds from the first update.
+
+On the RTL of commit 647f2dc (release 1.1 and the patched copy of release 1.2), ``make check-saturation`` passed 12 of
+12 groups in 83 s, the longest being the phase proofs (7 s for release 1.1, 31 s for release 1.2). ``make check-saturation-fault`` applies
+``tests/faults/saturation_wrap.patch``, which takes the all-ones test out of ``stall_total``, to a copy of the patched
+RTL. The check then fails as shown below, and the target passed in 177 s.
+
+.. code-block:: text
+
+   FAIL: patched_stall_step: release 1.2 STALL_CYCLES counter steps, 9 of 11 proved (abc pdr, 2 s); sby status FAIL;
+   failed sum_saturate (step 2), reported_load (step 2)
+   FAIL: patched_stall_phase: release 1.2 both counts against the phase, 5 of 6 proved (abc pdr, 121 s); sby status
+   TIMEOUT; undecided stall_cycles_value
+
+``reported_load`` fails with ``sum_saturate`` because the register is loaded from the same saturating sum. The phase
+proof cannot reach the wrap, which lies 2^32 cycles after reset, and stays undecided at the fault target's 120 s
+time-out. The reads of the other counters, the release 1.1 ``ofe_flow_out`` and a single proof of the bound over both
+units are not covered. The proof is a landing check (``.ci/run``) and not one of the checks of ``make signoff``,
+which judge the layout.

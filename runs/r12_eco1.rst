@@ -1,6 +1,6 @@
-===================================
+====================================
 Runs 31 to 37: ECO 1 and release 1.2
-===================================
+====================================
 
 1 Runs
 ======

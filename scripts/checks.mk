@@ -15,12 +15,14 @@ POWER_CONFIG    ?= signoff/krill_ofe_power.toml
 POWER_NAME      ?= krill_ofe
 FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/$(POWER_NAME)_sweeps/power/instances.tsv
 MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/$(POWER_NAME)_mbist$(group)/power/instances.tsv)
+ECO1_COPY       ?= build/eco1
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
 OWN_CHECKS += check-mbist-netlist check-views
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
 
 .PHONY: own-checks own-checks-faults power-windows $(OWN_CHECKS) $(OWN_FAULTS)
+.PHONY: check-saturation check-saturation-fault
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -92,6 +94,12 @@ check-mbist-netlist:
 check-views:
 	$(CHECKS_PYTHON) scripts/check_views.py --views $(CHECK_VIEWS) --openroad "$(CHECKS_OPENROAD)" \
 	  --work $(CHECKS_WORK)/views
+
+# Release 1.1 from the checkout, release 1.2 from the patched copy that
+# make eco1-src writes.
+check-saturation:
+	$(CHECKS_PYTHON) scripts/check_saturation.py --released . --patched $(ECO1_COPY) \
+	  --work $(CHECKS_WORK)/saturation
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -201,3 +209,14 @@ check-views-fault:
 	$(CHECKS_PYTHON) tests/faults/views_damage.py $(CHECK_VIEWS) $(FAULT_WORK)/views/lib_voltage lib-voltage
 	$(call expect_failure,$(VIEWS_FAULT) --views $(FAULT_WORK)/views/lib_voltage --work $(FAULT_WORK)/views/lib_voltage_work,\
 	  $(FAULT_WORK)/views/lib_voltage.log,FAIL: pins krill_ofe_fast.lib: voltage_map.VDD. is 1.08 V, not the corner.s 1.32 V)
+
+# The stall accumulator of a patched copy wraps. Its phase proof cannot reach
+# the wrap from reset and stops at the shorter time-out.
+check-saturation-fault:
+	@rm -rf $(FAULT_WORK)/saturation/copy
+	@mkdir -p $(FAULT_WORK)/saturation/copy
+	cp -r $(ECO1_COPY)/rtl $(FAULT_WORK)/saturation/copy/
+	patch -s -d $(FAULT_WORK)/saturation/copy -p1 < tests/faults/saturation_wrap.patch
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_saturation.py --released . \
+	  --patched $(FAULT_WORK)/saturation/copy --work $(FAULT_WORK)/saturation/work --timeout 120,\
+	  $(FAULT_WORK)/saturation/check.log,FAIL: patched_stall_step: .*failed sum_saturate)

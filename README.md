@@ -92,11 +92,14 @@ The following weaknesses stand:
   and buffers slow stages itself (`runs/r12_eco1.rst`). Its setup repair on placement estimates stops on the first
   hold-repair move that meets a held cell (RSZ-3009), so the patch's hold is left to the delay cells of the
   correction and to sign-off.
-- ECO 1: `STALL_CYCLES` saturation at 2^32 - 1 is not tested, as for `OUTPUT_CYCLES` (2^32 stalled cycles, about
-  37 s at 115 MHz). With both counters saturated, `STALL_CYCLES` can exceed `OUTPUT_CYCLES` - 1,024: the Interface
-  Specification states the bound while `OUTPUT_CYCLES` is below 2^32 - 1 (design review E6).
-- ECO 1: the bench's stall checks leave bits 17 to 31 of `STALL_CYCLES` at 0 in every run (the wide-counter run
-  reaches 131,071), and the window terms of the stall counter cannot be seen at the ports (by reading the RTL).
+- ECO 1: no bench run reaches `STALL_CYCLES` or `OUTPUT_CYCLES` saturation at 2^32 - 1 (2^32 stalled cycles, about
+  37 s at 115 MHz), and the bench's stall checks leave bits 17 to 31 of `STALL_CYCLES` at 0 (the wide-counter run
+  reaches 131,071). `make check-saturation` proves both counters' steps and saturation for every value, their counts
+  against the output phase, `STALL_CYCLES` within `OUTPUT_CYCLES`, and the 32-bit read of 0x2C (ECO 1 Specification,
+  section 8.1). Its step proofs take the counting conditions from the RTL, and the bound of `OUTPUT_CYCLES` - 1,024
+  is proved in two units' parts that are joined by reading the top level, not by one proof. With both counters
+  saturated, `STALL_CYCLES` can exceed `OUTPUT_CYCLES` - 1,024: the Interface Specification states the bound while
+  `OUTPUT_CYCLES` is below 2^32 - 1 (design review E6).
 - ECO 1: two scan chains took 32 new registers each, so the longest chain has 860 flip-flops against 828.
 - ECO 1 mutants pass sign-off's bars with eight survivors: release 1.1's seven and survivor 6 (`u_warp.bank_pixel`
   never reset), which sign-off had set aside by rule on release 1.1 and drew on the patched copy; `bank_pixel`
@@ -131,6 +134,7 @@ The following weaknesses stand:
 | `model/` | bit-exact reference model, test-tile generator, rsqrt table generator |
 | `tests/cases/` | test vectors written by `python3 model/cases.py` |
 | `tests/faults/` | deliberate faults that each check must catch |
+| `tests/formal/` | property checkers and the SBY job of the counter-saturation proofs |
 | `constraints/` | one SDC a mode: func, mbist, shift |
 | `flow/` | Tcl flow: block settings, floorplan, power grid, clock tree, stage scripts |
 | `scripts/` | the project's own sign-off checks |
@@ -140,18 +144,20 @@ The following weaknesses stand:
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
-OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 PDK under `$PDK_ROOT`.
+OpenROAD, Yosys with `read_slang`, SymbiYosys with Yices and Z3, Verilator 5, Icarus Verilog, KLayout and the IHP
+SG13G2 PDK under `$PDK_ROOT`.
 Python 3 runs the model.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of ECO 1's patched copy, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of ECO 1's patched copy, the saturation proofs, the flow through placement with the floorplan check, and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/krill_ofe/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the later stages, each from the previous stage's database (`grt`: global route, repair, antennas; `route`: fill, detailed route, antenna rounds; `eco`: repair rounds on extracted parasitics) |
 | `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF and Liberty at the slow, typical and fast corners, SDC per mode, GDS and both netlists |
 | `make check-views` | the views read back: pin lists, each mode's SDC on the sign-off netlist, SPEF corners |
+| `make check-saturation` | formal proofs of the cycle counters' saturation and of the read of 0x2C, on release 1.1's RTL and the patched copy (`make eco1-src` first) |
 | `make signoff` | release 1.1 to the GDS, then side by side: its views, `signoff run`, power windows and own checks (`signoff-release`), and ECO 1's stages, views, `signoff run`, power windows and own checks (`signoff-eco1`) |
 | `make eco1-src` | the patched copy in `build/eco1` (release 1.1's RTL, bench and scripts with `eco/eco1/*.patch` applied) |
 | `make eco1-views` | ECO 1 on release 1.1's final database: changed registers, netlist patch, `eco1.tcl`, the released rounds, final stage, GDS and views in `build/eco1/build/krill_ofe` |
