@@ -379,13 +379,15 @@ name the design and carry its corner's scale.
 8 Sign-off status
 =================
 
-The block is signed off in release 1.1 (commit 9feec41): its release run ended SIGNOFF PASS with 30 checks passed,
-on the database of run 30, one ``make signoff`` from an empty build folder.
+The block is signed off in release 1.1 (commit 9feec41) and in release 1.2 (commit 647f2dc). Release 1.1's release
+run ended SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
+folder.
 
 Release 1.2 is release 1.1 with ECO 1 (the krill-ofe ECO 1 Specification): the register ``STALL_CYCLES`` at 0x2C and
 ``ID`` 0x4B4F4602. Its pins, pin order, outline and every placed cell of release 1.1 are unchanged, as sign-off's
 frozen check confirms, so the abstract, the floorplan and the supply connections above hold for both releases. Its
-sign-off run on run 37's database ended SIGNOFF PASS with 31 checks passed, with setup +0.030 ns and hold +0.045 ns,
-port skew 0.411 ns against 0.5, and power 70.66 mW in the warp window. Its release run has not run yet. The views of
-release 1.2 are built by ``make eco1-views`` into ``build/eco1/build/krill_ofe/views``, with the same names. The weaknesses that remain are listed in
-the README, section Open items.
+release run (run 38) ended SIGNOFF PASS with 32 checks passed, with setup +0.030 ns and hold +0.045 ns, port skew
+0.411 ns against 0.5, and power 70.66 mW in the warp window. Run 40, one ``make signoff`` from an empty build folder
+on the same commit, rebuilt both releases and signed off both, with the project's own checks passing on each. The
+views of release 1.2 are built by ``make eco1-views`` into ``build/eco1/build/krill_ofe/views``, with the same names.
+The weaknesses that remain are listed in the README, section Open items.

@@ -58,6 +58,12 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    35   -        ECO 1, boundary buffers, sign-off   -0.036 S  -         +0.040  -         0    995,806     55,942  ``r12_eco1.rst``
    36   -        ECO 1, repair on extraction         -0.050 E  -         -       -         0    -           -       ``r12_eco1.rst``
    37   02e6674  ECO 1, stage buffers, sign-off      +0.030 S  -         +0.045  -         0    995,859     55,945  ``r12_eco1.rst``
+   38   647f2dc  release run, release 1.2            +0.030 S  -         +0.045  -         0    995,859     55,945  ``r13_release12.rst``
+   39   647f2dc  release run, release 1.1            +0.172 S  -         +0.045  -         0    987,186     55,466  ``r13_release12.rst``
+   40   647f2dc  clean build, global route           -0.767    -11.59    +0.050  0         -    985,439     55,307  ``r13_release12.rst``
+   40   647f2dc  clean build, ECO, round 2 kept      -0.034 E  -0.03 E   +0.011  -         0    987,186     55,466  ``r13_release12.rst``
+   40   647f2dc  clean build, release 1.1 sign-off   +0.172 S  -         +0.045  -         0    987,186     55,466  ``r13_release12.rst``
+   40   647f2dc  clean build, ECO 1 sign-off         +0.030 S  -         +0.045  -         0    995,859     55,945  ``r13_release12.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -82,3 +88,5 @@ and later stages ran after the clone moved to the commit shown, which changes no
 stages' content hashes are unchanged). Run 29 reran the ECO and later stages of a copy of run 28's clone
 at commit e2130ca. Run 30 is ``make signoff`` in a clean clone of commit 74f1ef5, every stage from an empty build folder;
 its verdict is SIGNOFF PASS, and its record and release runs were made on commit 9feec41, which adds only the record.
+Runs 38 and 39 are the release runs of both releases on runs 37's and 30's databases, and run 40 is ``make signoff``
+in a clean clone of commit 647f2dc from an empty build folder, whose databases equal runs 30's and 37's byte for byte.

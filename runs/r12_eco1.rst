@@ -143,7 +143,7 @@ and the correction in the spine's north beside the register port, and the bounda
 4 Not run or open
 =================
 
-``make signoff`` from an empty build folder, with release 1.1 and ECO 1 side by side, has not run: release 1.1's
-database in these runs is run 30's, which ``make`` keeps because its inputs are unchanged. The release run of
-release 1.2 (``signoff run signoff/krill_ofe_eco1.toml --release``) has not run either. The released rounds do no
-repair on the ECO database (their first round stops at RSZ-3017). Saturation of ``STALL_CYCLES`` is not tested.
+``make signoff`` from an empty build folder, with release 1.1 and ECO 1 side by side, and the release run of
+release 1.2 had not run at the end of these runs; runs 38 to 40 (``r13_release12.rst``) made them. The released
+rounds do no repair on the ECO database (their first round stops at RSZ-3017). Saturation of ``STALL_CYCLES`` is not
+reached by the bench; the ECO 1 Specification, section 8.1, proves it.

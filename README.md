@@ -16,28 +16,40 @@ placement of run 24 is in `runs/place.png`.
 
 ## Status
 
-**Release 1.1** (commit 9feec41, run 30) is **signed off**: its release run (`signoff run --release`) ended
-**SIGNOFF PASS** with 30 checks passed. **Release 1.2** is release 1.1 with ECO 1, which adds the read-only register
-`STALL_CYCLES` at 0x2C and raises `ID` to 0x4B4F4602 (doc/interface.rst, section 5.2; doc/eco1.rst). ECO 1 is a
-functional ECO on release 1.1's routed database, and its sign-off run on run 37's database is described below. The
-design is built with two lanes from commit dc91f33, as the requirements allow when the trial synthesis needs them, and
-the limit is 19,000 cycles a tile pair.
+**Release 1.1** (commit 9feec41, run 30) and **release 1.2** (commit 647f2dc) are **signed off**. Release 1.2 is
+release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at 0x2C and raises `ID` to 0x4B4F4602
+(doc/interface.rst, section 5.2; doc/eco1.rst). The design is built with two lanes from commit dc91f33, as the
+requirements allow when the trial synthesis needs them, and the limit is 19,000 cycles a tile pair.
+
+On commit 647f2dc (`runs/r13_release12.rst`):
+
+- Run 40, one `make signoff` in a fresh clone with an empty build folder, built release 1.1 from synthesis to the GDS
+  and views, then ECO 1 on its final database beside release 1.1's sign-off, and ended **SIGNOFF PASS** for
+  `krill_ofe` (31 passed) and for `krill_ofe_eco1` (32 passed), with the project's own checks passing 8 of 8 on each
+  release. It took 3 h 09 min, against 3 h 44 min for release 1.1 alone in run 30. Both releases' databases and netlists are byte for byte those of runs 30 and 37, so
+  the flow repeats exactly at its fixed thread counts.
+- Run 38, `signoff run signoff/krill_ofe_eco1.toml --release`, ended **SIGNOFF PASS** with 32 passed (lock compared,
+  record check 34 of 34 against run 37's record).
+- Run 39, `signoff run signoff/krill_ofe.toml --release`, ended **SIGNOFF PASS** with 31 passed, so release 1.1 stays
+  signed off from the same checkout.
+
+Commit 372254f adds the formal saturation proofs (`make check-saturation`, ECO 1 Specification, section 8.1) and
+the landing check that runs them, and changes no input of `make signoff`. CI (`.ci/run` in a fresh clone with an
+empty HOME) passed 6 of 6 on it in 12.2 minutes. `signoff lock` passes in this checkout.
 
 ECO 1 keeps release 1.1's RTL and scripts as released, so that `make` rebuilds release 1.1 and signs it off from the
 same checkout. Its RTL and bench changes are the patches `eco/eco1/rtl.patch` and `eco/eco1/tb.patch`, which
 `make eco1-src` applies to a copy in `build/eco1`. `make eco1-views` finds the changed registers, builds the netlist
 patch, runs `flow/krill_ofe/eco1.tcl` on release 1.1's final database, then the released repair rounds, final stage,
 GDS and views inside the copy. `signoff/krill_ofe_eco1.toml` signs it off with the same limits, a `[frozen]` table
-(ports, pins, pin order, outline, placement) and goals on the frozen figures. Run 37 (`runs/r12_eco1.rst`) is
-`make eco1-views` at commit 02e6674's content on run 30's final database. Its sign-off run with `--record` ended **SIGNOFF PASS** with 31 checks passed (rebuilt and levels not applicable, record writing its 32 figures to `runs/signoff.csv`), and the project's own checks on its database pass, 8 of 8: check-insertion (2.340 ns), check-em (0.766 of the derated limit), check-ir (0.512% at 1.25 times peak), check-scan-shift (8 chains, 6,686 flops), check-four-state, check-outline, check-mbist-netlist (all four groups through the TAP at the slow and fast corners with SDF) and check-views (16 items). check-mbist-netlist failed its first run on the ID register, whose expected value its bench held at release 1.1's 0x4B4F4601; it now takes the release's ID as an argument (`--id`). `make power-windows` on ECO 1 measured 63.45 mW in the sweeps and 43.17 to 50.96 mW in the MBIST groups. The release run of release 1.2 has not run yet (Open items).
+(ports, pins, pin order, outline, placement) and goals on the frozen figures. Run 37 (`runs/r12_eco1.rst`) first
+built it, and its record run wrote release 1.2's rows of `runs/signoff.csv`. check-mbist-netlist failed its first
+run there on the ID register, whose expected value its bench held at release 1.1's 0x4B4F4601; it now takes the
+release's ID as an argument (`--id`).
 
-Release 1.1's figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 with an empty build
-folder: every stage from synthesis to the GDS and the hand-off views at eight threads (2 h 0 min), then the sign-off
-run, the power windows and the project's own checks, 3 h 44 min in all (`runs/r11_release.rst`). The record run
-(`signoff run --record`, SIGNOFF PASS) on the same database wrote release 1.1's rows of `runs/signoff.csv`. The locked
-limits and the locked RTL in this checkout equal the lock (`signoff lock`: LOCK PASS). CI (`.ci/run` in a fresh clone
-with an empty HOME) passed 5 of 5 on commit bcf4e0f in 10.8 minutes, with the patched copy's lock, design, bench,
-coverage and mutants as a step of its own.
+Release 1.1's figures come from run 30, one `make signoff` in a clean clone of commit 74f1ef5 (3 h 44 min,
+`runs/r11_release.rst`), whose record run wrote release 1.1's rows of `runs/signoff.csv` and whose release run at
+commit 9feec41 ended SIGNOFF PASS with 30 passed. Run 40 repeats its figures.
 
 The hand-off views of both releases declare VDD and VSS as supply pins (`pg_pin` with a voltage map), and
 `make check-views` holds the LEF, the Liberty models and the netlist to the same supplies (commit de70ebc); release
@@ -46,7 +58,7 @@ The hand-off views of both releases declare VDD and VSS as supply pins (`pg_pin`
 The targets are listed below against the latest measured figures of each release. Every figure names the run (see
 `runs/README.rst`).
 
-| Target | Limit | Release 1.1 (run 30) | Release 1.2 (run 37) | Source |
+| Target | Limit | Release 1.1 (runs 30 and 40) | Release 1.2 (runs 37 and 40) | Source |
 |---|---|---|---|---|
 | Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.172 ns (func and mbist), +7.419 ns (shift) | +0.030 ns (func and mbist), +7.416 ns (shift) | sign-off |
 | Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.045 ns at the fast corner | +0.045 ns at the fast corner | sign-off |
@@ -54,7 +66,7 @@ The targets are listed below against the latest measured figures of each release
 | Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | pass (port skew 0.312 ns against 0.5) | pass (port skew 0.411 ns against 0.5) | sign-off sdc, constrained, exceptions, clocks |
 | Clock slew | <= 150 ps | 88.8 ps at the typical corner | 88.8 ps at the typical corner | sign-off |
 | Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% and 0.380% at the peak (1.6% bar); 0.503% at 1.25 x | 0.409% at the peak; 0.512% at 1.25 x | sign-off ir and `make check-ir` |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 at 0.760 of the derated limit, TopVia1 0.508 | worst VDD Metal1 at 0.766, TopVia1 0.384 | `make check-em` |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 at 0.760 of the derated limit, VSS TopVia1 0.508 | worst VDD Metal1 at 0.766, VSS TopVia1 0.513 | `make check-em` |
 | MBIST load by macro column | <= functional peak of the column | at most 0.93 | at most 0.93 | `make power-windows`, `make check-em` |
 | Cycles a tile pair, two lanes | <= 19,000 | 17,552 | 17,552 | sign-off bench |
 | Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | bench 13/13, coverage and mutants pass | sign-off |
@@ -76,14 +88,7 @@ later change is an ECO patch. Release 1.0 (commit c483949, run 28) was not signe
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` does not exist. The following work has not run yet:
-
-- One `make signoff` from an empty build folder that builds release 1.1 and ECO 1 and signs off both. `make signoff`
-  now builds release 1.1, then runs its sign-off beside ECO 1's stages and sign-off (`signoff-release` and
-  `signoff-eco1`, seven sign-off threads each), but it has not been run whole: release 1.2's figures come from run 37
-  on run 30's database, which `make` keeps since its inputs are unchanged.
-- The release run of release 1.2 (`signoff run signoff/krill_ofe_eco1.toml --release`) on the commit that records
-  its figures.
+No sign-off item is open, and `signoff/pending` does not exist. Every check of both releases ran in run 40.
 
 The following weaknesses stand:
 
@@ -100,6 +105,10 @@ The following weaknesses stand:
   is proved in two units' parts that are joined by reading the top level, not by one proof. With both counters
   saturated, `STALL_CYCLES` can exceed `OUTPUT_CYCLES` - 1,024: the Interface Specification states the bound while
   `OUTPUT_CYCLES` is below 2^32 - 1 (design review E6).
+- A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, finds one net in
+  both releases' GDS at a cumulative ratio of 200.46 against 200, at gates of `_77724_` fed by flow-bank read data
+  (the GDS of runs 30 and 37, `runs/r13_release12.rst`, section 4). The notes of the sign-off command allow up to 220
+  with that deck, and sign-off's antenna check and the kit's deck pass; the net was left as it is.
 - ECO 1: two scan chains took 32 new registers each, so the longest chain has 860 flip-flops against 828.
 - ECO 1 mutants pass sign-off's bars with eight survivors: release 1.1's seven and survivor 6 (`u_warp.bank_pixel`
   never reset), which sign-off had set aside by rule on release 1.1 and drew on the patched copy; `bank_pixel`
