@@ -74,6 +74,10 @@ and passed. The release run's DRC ran the kit's main deck only and noted that "t
 this is a release of over 10,000 cells", and that density was not checked. Run 39 is the same for release 1.1 on the
 same commit. Its figures equal run 30's: setup +0.172 ns, hold +0.045 ns, power 70.07 mW.
 
+Both release runs were made again on commit c8f0a34, which records runs 38 to 40 and changes no input of sign-off:
+SIGNOFF PASS for ``krill_ofe_eco1`` with 32 passed (854 s) and for ``krill_ofe`` with 31 passed (801 s), side by
+side at seven threads each.
+
 A first start of run 38 in a clone under the build cache was stopped after 13 minutes, because the lock check there
 found no locked files to compare (N/A). The first start of run 40 was stopped in its global-route stage for the same
 reason.

@@ -32,6 +32,7 @@ On commit 647f2dc (`runs/r13_release12.rst`):
   record check 34 of 34 against run 37's record).
 - Run 39, `signoff run signoff/krill_ofe.toml --release`, ended **SIGNOFF PASS** with 31 passed, so release 1.1 stays
   signed off from the same checkout.
+- Both release runs were made again on commit c8f0a34, which records these runs: SIGNOFF PASS with 32 and 31 passed.
 
 Commit 372254f adds the formal saturation proofs (`make check-saturation`, ECO 1 Specification, section 8.1) and
 the landing check that runs them, and changes no input of `make signoff`. CI (`.ci/run` in a fresh clone with an
