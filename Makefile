@@ -124,6 +124,7 @@ ECO1_RTL       = $(addprefix $(ECO1)/,$(RTL_FILES))
 ECO1_VIEWS    := $(ECO1_BUILD)/views
 ECO1_VIEW_DEPS = $(ECO1_BUILD)/final.odb $(ECO1)/flow/scripts/views.tcl $(wildcard constraints/*.sdc)
 ECO1_VIEW_RUN  = sh -c 'cd $(ECO1) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl'
+ECO_STEPS     := flow/krill_ofe/eco_steps.tcl flow/krill_ofe/eco_opens.py
 
 .PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture
 
@@ -160,7 +161,7 @@ eco1: final eco1-synth
 	  $(ECO1_BUILD)/eco1_patch.tcl,python3 flow/krill_ofe/eco1_patch.py patch $(BUILD)/synth.v $(ECO1_BUILD)/synth.v \
 	    $(ECO1_BUILD)/eco1_cones_mapped.v $(ECO1_BUILD)/read_correction.v $(ECO1_BUILD)/eco1_changed.txt \
 	    $(ECO1_BUILD)/eco1_patch.tcl,$(ECO1_BUILD))
-	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl flow/krill_ofe/eco1_opens.py \
+	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl $(ECO_STEPS) \
 	  $(SDC_FILE) $(COMMON),\
 	  $(ECO1_BUILD)/route.odb,env ECO_SOURCE=$(BUILD) ECO_TARGET=$(ECO1_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco1.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1_rounds,$(ECO1_BUILD)/route.odb $(ECO1)/flow/scripts/eco.tcl,$(ECO1_BUILD)/eco.odb,\

@@ -7,7 +7,9 @@
 #           openroad -exit -no_init -threads N flow/krill_ofe/eco1.tcl
 
 source flow/common.tcl
+source flow/krill_ofe/eco_steps.tcl
 
+set eco_name   eco1
 set source_dir $::env(ECO_SOURCE)
 set target_dir $::env(ECO_TARGET)
 set report_dir $target_dir/reports
@@ -27,31 +29,12 @@ foreach {layer adjustment} $layer_adjustment {
 set block [ord::get_db_block]
 set report [open $report_dir/eco1.report w]
 
-proc note {line} {
-  puts $::report $line
-  puts "eco1: $line"
-}
-
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
-# Fill comes out before the snapshot, so that only fill under the new cells
-# differs once it is put back; its names follow its row and site.
 remove_fillers
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set start_nets [$net getName] [lsort $pins]
-  }
-}
+set start_cells [cell_snapshot]
+set start_nets [net_snapshot]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -232,20 +215,6 @@ foreach inst $added_cells {
     $inst setLocation {*}$counter_centre
   }
   $inst setPlacementStatus PLACED
-}
-
-proc legalize_new {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # Reference registers by unit: the stall strobe is a port register of the
@@ -766,122 +735,22 @@ legalize_new
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [lsort $pins]} {
-    dict set changed $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set changed [changed_nets $start_cells $start_nets]
+set destroyed [destroy_wires $changed]
 note "routing: [dict size $changed] nets changed, $destroyed wires destroyed"
 set handle [open $report_dir/eco1_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
 
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $report_dir/eco1_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-
-# Antennas
-set pass 0
-while {[check_antennas -report_file $report_dir/eco1_antennas_$pass.rpt] > 0 && $pass < $eco_antenna_rounds} {
-  incr pass
-  remove_fillers
-  global_route -start_incremental
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-  legalize_new
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $report_dir/eco1_drc_$pass.rpt -droute_end_iter $droute_iterations -verbose 1
-}
-check_antennas -report_file $report_dir/eco1_antennas.rpt
+route_changed
+repair_routed_antennas
 
 # ----------------------------------------------------------------------------
 # Extraction and open nets
 # ----------------------------------------------------------------------------
-# Extraction runs on a copy of the database in a session of its own, since it
-# rewrites the wires, with the cut resistances and capacitance scales of the
-# released rounds. The detailed router can leave a rerouted net open without
-# a violation (clknet_4_8__leaf_clock_tap_NE10994, which a new leaf buffer
-# joined, in a trial), so the nets whose resistor network leaves pins apart
-# are routed again. The released rounds would do both, but their first
-# round stops on the held start cells (RSZ-3017).
-proc extract_apart {} {
-  global target_dir extraction_rules capacitance_scale eco_corners via_resistance
-  write_db $target_dir/eco1_extract.odb
-  set commands [list "read_db $target_dir/eco1_extract.odb"]
-  foreach {via resistance} $via_resistance {
-    lappend commands "\[\[ord::get_db_tech\] findLayer $via\] setResistance [expr {$resistance * 1000.0}]"
-  }
-  lappend commands "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $extraction_rules"
-  set applied 1.0
-  foreach corner $eco_corners {
-    set scale [dict get $capacitance_scale $corner]
-    set factor [expr {$scale / $applied}]
-    lappend commands "adjust_rc -cc_factor $factor -gndc_factor $factor" \
-      "write_spef $target_dir/eco1_$corner.spef"
-    set applied $scale
-  }
-  exec openroad -exit -no_init << [join $commands \n] >@ stdout 2>@ stderr
-  file delete $target_dir/eco1_extract.odb
-}
-
-proc route_opens {label} {
-  global block target_dir report_dir droute_iterations
-  for {set pass 0} {$pass < 3} {incr pass} {
-    extract_apart
-    set opens [exec python3 flow/krill_ofe/eco1_opens.py $target_dir/eco1_slow.spef]
-    note "open nets, $label pass $pass: [llength $opens] $opens"
-    if {[llength $opens] == 0} {
-      return
-    }
-    foreach name $opens {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    detailed_route -output_drc $report_dir/eco1_drc_open_${label}_$pass.rpt -droute_end_iter $droute_iterations \
-      -verbose 1
-  }
-  error "nets still open after rerouting: $opens"
-}
-
+# The released rounds would extract and reroute open nets too, but their
+# first round stops on the held start cells (RSZ-3017).
 route_opens route
 
 # ----------------------------------------------------------------------------
@@ -927,20 +796,8 @@ proc slow_stage_nets {} {
 }
 
 remove_fillers
-set round_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set round_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set round_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set round_nets [$net getName] [lsort $pins]
-  }
-}
+set round_cells [cell_snapshot]
+set round_nets [net_snapshot]
 global_route -start_incremental
 set stage_buffers 0
 foreach net [slow_stage_nets] {
@@ -968,68 +825,19 @@ foreach net [slow_stage_nets] {
 }
 legalize_new
 
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  if {![dict exists $round_nets [$net getName]] || [dict get $round_nets [$net getName]] ne [lsort $pins]} {
-    dict set changed [$net getName] $net
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set changed [changed_nets $round_cells $round_nets]
+destroy_wires $changed
 note "extracted repair: $stage_buffers buffers, [dict size $changed] nets changed"
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+refill
 detailed_route -output_drc $report_dir/eco1_drc_repair.rpt -droute_end_iter $droute_iterations -verbose 1
 check_antennas -report_file $report_dir/eco1_antennas_repair.rpt
 route_opens repair
-foreach file [glob -nocomplain $target_dir/eco1_*.spef] {
-  file delete $file
-}
+delete_extraction
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-set moved 0
-set resized 0
-set removed 0
-foreach {name before} $start_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    incr removed
-    continue
-  }
-  if {[[$inst getMaster] getName] ne [lindex $before 0]} {
-    incr resized
-  }
-  if {[$inst getLocation] ne [lrange $before 1 2]} {
-    incr moved
-  }
-}
-note "start cells (without fill): $moved moved, $resized resized, $removed removed"
+note_start_cells
 close $report
 write_db $target_dir/route.odb

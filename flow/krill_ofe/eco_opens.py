@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco1_opens.py
+# eco_opens.py
 # Nets of a SPEF whose resistor network leaves pins apart
 # ============================================================================
 
-# Run as: python3 flow/krill_ofe/eco1_opens.py FILE.spef  (prints one net a line)
+# Run as: python3 flow/krill_ofe/eco_opens.py FILE.spef  (prints one net a line)
 
 import sys
 
