@@ -195,6 +195,62 @@ eco1-picture: eco1-final
 	@mkdir -p runs
 	cp $(ECO1_BUILD)/reports/eco1.png runs/eco1.png
 
+# ----------------------------------------------------------------------------
+# ECO 2 (release 1.3)
+# ----------------------------------------------------------------------------
+# Spare clusters on release 1.2's final database. ECO 2 changes no RTL, so
+# its copy holds the checkout's flow scripts and constraints only, for the
+# released final stage and views.
+ECO2          := build/eco2
+ECO2_BUILD    := $(ECO2)/build/$(DESIGN)
+ECO2_VIEWS    := $(ECO2_BUILD)/views
+ECO2_VIEW_DEPS = $(ECO2_BUILD)/final.odb $(ECO2)/flow/scripts/views.tcl $(wildcard constraints/*.sdc)
+ECO2_VIEW_RUN  = sh -c 'cd $(ECO2) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl'
+KIT_LEFS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(foreach master,512x64 256x64 256x32,\
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(master)_c2_bm_bist.lef)
+
+.PHONY: eco2-src eco2 eco2-final eco2-views eco2-picture
+
+eco2-src:
+	$(call run_stage,eco2_src,$(wildcard flow/*.tcl flow/*/*.tcl flow/scripts/*) $(wildcard constraints/*.sdc),\
+	  $(ECO2)/flow/scripts/final.tcl,\
+	  sh -c 'rm -rf $(ECO2)/flow $(ECO2)/constraints && cp -r flow constraints $(ECO2)/',$(ECO2_BUILD))
+
+eco2: eco1-final
+	$(call run_stage,eco2_sites,$(ECO1_BUILD)/final.def flow/krill_ofe/eco2_sites.py,$(ECO2_BUILD)/eco2_sites.tcl,\
+	  python3 flow/krill_ofe/eco2_sites.py $(ECO1_BUILD)/final.def $(ECO2_BUILD)/eco2_sites.tcl $(KIT_LEFS),$(ECO2_BUILD))
+	$(call run_stage,eco2,$(ECO1_BUILD)/final.odb $(ECO2_BUILD)/eco2_sites.tcl flow/krill_ofe/eco2.tcl $(ECO_STEPS) \
+	  $(COMMON),$(ECO2_BUILD)/eco.odb,\
+	  env ECO_SOURCE=$(ECO1_BUILD) ECO_TARGET=$(ECO2_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco2.tcl,$(ECO2_BUILD))
+
+eco2-final: eco2 eco2-src
+	$(call run_stage,eco2_final,$(ECO2_BUILD)/eco.odb $(ECO2)/flow/scripts/final.tcl,$(ECO2_BUILD)/final.odb,\
+	  sh -c 'cd $(ECO2) && $(OPENROAD_RUN) flow/scripts/final.tcl',$(ECO2_BUILD))
+	$(call run_stage,eco2_gds,$(ECO2_BUILD)/final.def flow/scripts/gds.py,$(ECO2_BUILD)/final.gds,\
+	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(ECO2_BUILD),$(ECO2_BUILD))
+
+eco2-views: eco2-final
+	$(call run_stage,eco2_abstract,$(ECO2_BUILD)/final.odb $(ECO2)/flow/scripts/views.tcl,\
+	  $(ECO2_VIEWS)/$(DESIGN)_fast.spef,$(call ECO2_VIEW_RUN,abstract),$(ECO2_BUILD))
+	$(call run_stage,eco2_slow,$(ECO2_VIEWS)/$(DESIGN)_slow.spef $(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_slow.lib,\
+	  $(call ECO2_VIEW_RUN,slow),$(ECO2_BUILD))
+	$(call run_stage,eco2_typ,$(ECO2_VIEWS)/$(DESIGN)_typ.spef $(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_typ.lib,\
+	  $(call ECO2_VIEW_RUN,typ),$(ECO2_BUILD))
+	$(call run_stage,eco2_fast,$(ECO2_VIEWS)/$(DESIGN)_fast.spef $(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_fast.lib,\
+	  $(call ECO2_VIEW_RUN,fast),$(ECO2_BUILD))
+	$(call run_stage,eco2_sdc_func,$(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_func.sdc,$(call ECO2_VIEW_RUN,sdc_func),$(ECO2_BUILD))
+	$(call run_stage,eco2_sdc_mbist,$(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_mbist.sdc,$(call ECO2_VIEW_RUN,sdc_mbist),$(ECO2_BUILD))
+	$(call run_stage,eco2_sdc_shift,$(ECO2_VIEW_DEPS),$(ECO2_VIEWS)/$(DESIGN)_shift.sdc,$(call ECO2_VIEW_RUN,sdc_shift),$(ECO2_BUILD))
+	cp $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v $(ECO2_BUILD)/final_power.v $(ECO2_VIEWS)/
+
+eco2-picture: eco2-final
+	$(call run_stage,eco2_picture,$(ECO2_BUILD)/final.def flow/krill_ofe/eco2_picture.py flow/scripts/picture.py,\
+	  $(ECO2_BUILD)/reports/eco2.png,\
+	  $(PYTHON) flow/krill_ofe/eco2_picture.py $(ECO2_BUILD)/final.def $(ECO2_BUILD)/reports/eco2.png,$(ECO2_BUILD))
+	@mkdir -p runs
+	cp $(ECO2_BUILD)/reports/eco2.png runs/eco2.png
+
 route-picture: final
 	$(call run_stage,route_picture,$(BUILD)/final.def flow/scripts/picture.py,$(BUILD)/reports/route.png,\
 	  $(PYTHON) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/reports/route.png routed)
@@ -252,13 +308,21 @@ ECO1_CHECKS = CHECK_ODB=$(ECO1_BUILD)/final.odb CHECK_PLACE_ODB=$(ECO1_BUILD)/fi
               POWER_CONFIG=signoff/krill_ofe_eco1_power.toml POWER_NAME=krill_ofe_eco1 \
               MBIST_NETLIST_ARGS="--id 4B4F4602"
 
-# Release 1.1 is built first. Its views and sign-off then run beside ECO 1's
-# stages and sign-off, at SIGNOFF_THREADS each.
-SIGNOFF_THREADS ?= 7
+# ECO 2's own checks add the spare check and read release 1.2's identity.
+ECO2_CHECKS = CHECK_ODB=$(ECO2_BUILD)/final.odb CHECK_PLACE_ODB=$(ECO2_BUILD)/final.odb \
+              CHECK_NETLIST=$(ECO2_BUILD)/final.v CHECK_VIEWS=$(ECO2_VIEWS) \
+              SIGNOFF_OUT=build/signoff/krill_ofe_eco2 CHECKS_WORK=build/checks_eco2 \
+              POWER_CONFIG=signoff/krill_ofe_eco2_power.toml POWER_NAME=krill_ofe_eco2 \
+              MBIST_NETLIST_ARGS="--id 4B4F4602" EXTRA_CHECKS=check-spares
 
-.PHONY: signoff signoff-release signoff-eco1
+# Release 1.1 is built first. Its views and sign-off then run beside ECO 1's
+# stages, ECO 1's sign-off beside ECO 2's stages, and ECO 2's sign-off last,
+# at SIGNOFF_THREADS each; the ECO stages keep the flow's THREADS.
+SIGNOFF_THREADS ?= 5
+
+.PHONY: signoff signoff-release signoff-eco1 signoff-eco2
 signoff: final
-	$(MAKE) --no-print-directory -j2 signoff-release signoff-eco1
+	$(MAKE) --no-print-directory -j3 signoff-release signoff-eco1 signoff-eco2
 
 signoff-release: views
 	@status=0; \
@@ -272,4 +336,11 @@ signoff-eco1: eco1-views
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) power-windows || status=1; \
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) own-checks || status=1; \
+	exit $$status
+
+signoff-eco2: eco2-views
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) power-windows || status=1; \
+	$(MAKE) --no-print-directory $(ECO2_CHECKS) own-checks || status=1; \
 	exit $$status

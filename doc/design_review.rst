@@ -246,3 +246,79 @@ before the ECO's database was built by ``make``. Trial databases of the ECO on r
        open item.
      - not testable at the ports in a bench run (2^32 cycles, about 37 s at 115 MHz); ``make check-saturation``
        proves both counters' saturation and the bound below it in two parts (ECO 1 Specification, section 8.1)
+
+4 ECO 2 review
+==============
+
+The ECO 2 plan (the krill-ofe ECO 2 Specification, the site script and the shared ECO steps) was read against the
+requirements, the sign-off command's frozen keep list and the project's own checks by a reader who had no part in
+it, before the ECO script ran under ``make``. Release 1.2's final database and a copy with one spare cluster served
+as the failing cases. The findings are listed below with the fix and its cover.
+
+.. list-table:: ECO 2 review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The site script took one start (x = 4.32 um) for all 432 rows, but 222 rows start at 791.04 or 849.60 um. Free
+       sites of those rows were placed wrongly, the east channels were lost, and the script stopped with 370
+       registers unserved.
+     - serious
+     - Each row keeps its own start and length. The script also reads DEF components with a ``SOURCE`` attribute
+       (16,308 repair cells), which it had counted as free space.
+     - ``make eco2``: 64 clusters, farthest flip-flop 224.8 um; ``make check-spares`` on the ECO 2 database
+   * - S2
+     - The reach was derived from ``sg13g2_nand2_1``, but ``sg13g2_xor2_1`` rises in 0.824 ns into 64.8 fF, and
+       ``sg13g2_a21oi_1`` and ``sg13g2_nor2_1`` also exceed the 0.65 ns stage.
+     - moderate
+     - The reach follows from ``sg13g2_xor2_1`` with a 0.70 ns stage and one crossing of the distance for each
+       connection: 225 um. The layout cannot serve 150 um with complete clusters (13 flip-flops at the spine's north
+       edge are 221 um from the nearest cluster that fits), and the ECO 2 Specification, section 3, says so.
+     - ``make check-spares`` on the ECO 2 database (225 um)
+   * - S3
+     - The ``cells_added`` ceiling left room for antenna diodes, but ``netlist`` and ``logic`` are kept with only
+       ``spare_*`` excepted, and a new diode (``ANTENNA_n``) would fail them.
+     - moderate
+     - The ceiling is the 768 spare cells. A tie net cannot need a diode (the tie's own diffusion is 0.30 um2, and
+       the nets are short); a diode on a rerouted start net fails ``netlist``, which then shows it.
+     - ``signoff`` frozen and antenna checks of ``signoff/krill_ofe_eco2.toml``
+   * - S4
+     - Every spare is ``dont_touch``, and OpenDB refuses to disconnect a pin of a ``dont_touch`` instance
+       (ODB-0370), so a fix that cuts a spare's tie stops.
+     - moderate
+     - The fix script first clears ``dont_touch`` on the spares that it rewires (ECO 2 Specification, section 5).
+     - open: first exercised by the metal-only ECO that uses the spares
+   * - S5
+     - The plan quoted 0.226 ns and 0.46 ns of read-path slack from an own timing run; sign-off gave 0.15 ns at
+       ``reg_rdata[7]`` in run 35, and the two-stage change would not fit there.
+     - moderate
+     - Revision 0x03 is a one-pin change that adds no stage. The two-stage change for a bit held at 0 is given only
+       with the 0.15 ns figure and the need for a slack check.
+     - the ECO 2 Specification, section 5, with the net names read from release 1.2's final netlist
+   * - S6
+     - The plan gave a utilization rise of about one point; 17,360 um2 of spares over the core is 0.43 points.
+     - minor
+     - The count fell to 64 clusters (10,683 um2), and the record gives the utilization from the run.
+     - the ECO 2 record
+   * - S7
+     - The plan's text did not match the site script (a 35 um window, a spread limit and a search range that the
+       text left out).
+     - minor
+     - The free-share window is gone; section 4 states the lattice, the search range and the 25 um spread limit.
+     - the ECO 2 Specification, section 4
+   * - S8
+     - The MBIST netlist check expects ID 0x4B4F4601 unless told otherwise, and release 1.3 reads 0x4B4F4602.
+     - minor
+     - ECO 2's own checks pass ``--id 4B4F4602``, as ECO 1's do.
+     - ``make check-mbist-netlist`` on the ECO 2 database
+   * - S9
+     - ``eco1.tcl`` now sources the shared ECO steps, and release 1.2 had been shown to rebuild byte for byte only
+       with the committed script.
+     - moderate
+     - Release 1.2's ECO stage was run again with the shared steps and compared.
+     - run 41: ``route.odb`` byte for byte equal to run 37's

@@ -110,12 +110,19 @@ proc run_session {mode corner} {
   }
   puts $results "MACROS [llength $macros]"
 
+  # Spare flops are left out, since their clock is tied low and no clock
+  # reaches them.
   set sinks {}
+  set spares 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $cell_name]} {
+      incr spares
+    } elseif {$cell_name ni $macro_names} {
       lappend sinks [list $pin register]
     }
   }
+  puts $results "SPARES $spares"
   foreach macro $macros {
     set found {}
     foreach pin [get_pins -of_objects $macro] {
@@ -238,6 +245,7 @@ proc collate {mode corner failures_name} {
       }
       LIMIT   { dict incr summary limits }
       MACROS  { set macros [lindex $words 1] }
+      SPARES  { lappend ::spare_counts [lindex $words 1] }
       MISSING { lappend failures "$mode/$corner: [join [lrange $words 1 end]]" }
       NOTE    { lappend ::notes "$mode/$corner: [join [lrange $words 1 end]]" }
       DONE    { set done 1 }
@@ -308,6 +316,7 @@ puts [format "  %-6s %-5s %7s %5s %7s %9s  %s" mode corner pins over missing wor
 set total {}
 set slew_lines {}
 set notes {}
+set spare_counts {}
 foreach mode $modes {
   foreach corner $corners {
     set summary [collate $mode $corner failures]
@@ -329,6 +338,9 @@ foreach mode $modes {
 if {$total ne ""} {
   lassign $total delay pin mode corner
   puts [format "  total: worst %.4f ns at %s (%s, %s)" $delay $pin $mode $corner]
+}
+if {[llength $spare_counts] > 0} {
+  puts "  [join [lsort -unique $spare_counts] {, }] spare flip-flops left out"
 }
 foreach note $notes {
   puts "  note: $note"

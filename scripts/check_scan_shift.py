@@ -197,6 +197,11 @@ def trace_chains(netlist, directions):
 
     scan_flops = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins and "SCE" in pins}
 
+    # Spare flops carry no function and stay off the chains, with their clock
+    # tied low. One that a chain reaches is taken as a break in it.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spares
+
     def next_stops(net):
         """Scan inputs and scan-out ports reached from a net through pass-through cells."""
         found = []
@@ -263,7 +268,7 @@ def trace_chains(netlist, directions):
     left = sorted(scan_flops - used)
     if left:
         problems.append(f"{len(left)} scan flops are on no chain, first {left[0]}")
-    return chains, problems, len(scan_flops)
+    return chains, problems, len(scan_flops), len(spares)
 
 
 # ----------------------------------------------------------------------------
@@ -338,8 +343,8 @@ def main():
     design = json.loads(design_path.read_text())
 
     netlist = Netlist(netlist_path, design.get("top", "krill_ofe"))
-    chains, problems, scan_flop_count = trace_chains(netlist, cell_directions())
-    print(f"Scan chains of {netlist_path}: {scan_flop_count} scan flops")
+    chains, problems, scan_flop_count, spare_count = trace_chains(netlist, cell_directions())
+    print(f"Scan chains of {netlist_path}: {scan_flop_count} scan flops, {spare_count} spare flip-flops left out")
     print(f"  {'chain':>5} {'out':>4} {'flops':>6} {'inverts':>8}  first and last flop")
     for chain in chains:
         print(f"  {chain['index']:>5} {chain['output']:>4} {chain['length']:>6} {str(chain['inverted']):>8}  "

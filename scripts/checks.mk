@@ -19,10 +19,12 @@ ECO1_COPY       ?= build/eco1
 
 OWN_CHECKS = check-insertion check-em check-ir check-scan-shift check-four-state check-outline
 OWN_CHECKS += check-mbist-netlist check-views
-OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
+# A release can add checks of its own, such as ECO 2's spare check.
+EXTRA_CHECKS ?=
+OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS) $(EXTRA_CHECKS)) check-scan-shift-synthetic
 
 .PHONY: own-checks own-checks-faults power-windows $(OWN_CHECKS) $(OWN_FAULTS)
-.PHONY: check-saturation check-saturation-fault
+.PHONY: check-saturation check-saturation-fault check-spares check-spares-fault
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -31,7 +33,7 @@ OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS)) check-scan-shift-synthetic
 # Every check runs even after one has failed, and the target fails if any did.
 own-checks:
 	@passed=0; failed=0; missed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(EXTRA_CHECKS); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 	done; \
@@ -100,6 +102,9 @@ check-views:
 check-saturation:
 	$(CHECKS_PYTHON) scripts/check_saturation.py --released . --patched $(ECO1_COPY) \
 	  --work $(CHECKS_WORK)/saturation
+
+check-spares:
+	CHECK_ODB=$(CHECK_ODB) $(CHECKS_OPENROAD) scripts/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -220,3 +225,15 @@ check-saturation-fault:
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_saturation.py --released . \
 	  --patched $(FAULT_WORK)/saturation/copy --work $(FAULT_WORK)/saturation/work --timeout 120,\
 	  $(FAULT_WORK)/saturation/check.log,FAIL: patched_stall_step: .*failed sum_saturate)
+
+# A copy without cluster 1 and with one NAND2 input of cluster 2 open. One
+# run of the check must report both.
+check-spares-fault:
+	@mkdir -p $(FAULT_WORK)/spares
+	FAULT_SOURCE=$(CHECK_ODB) FAULT_COPY=$(FAULT_WORK)/spares/damaged.odb \
+	  $(CHECKS_OPENROAD) tests/faults/spares_damage.tcl
+	$(call expect_failure,CHECK_ODB=$(FAULT_WORK)/spares/damaged.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl,\
+	  $(FAULT_WORK)/spares/check.log,FAIL: cluster 1: no cells)
+	@if ! grep -Eq 'FAIL: spare_2_nand/A is open' $(FAULT_WORK)/spares/check.log; then \
+	  cat $(FAULT_WORK)/spares/check.log; echo "FAULT MISSED: no 'FAIL: spare_2_nand/A is open'"; exit 1; fi
+	@grep -E 'FAIL: spare_2_nand/A is open' $(FAULT_WORK)/spares/check.log

@@ -12,7 +12,7 @@ set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
 set victim ""
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set victim $inst
     break
   }
@@ -21,6 +21,9 @@ if {$victim eq ""} {
   puts "FAULT: no register found"
   exit 1
 }
+# The ECO databases hold their start cells dont_touch, which blocks the
+# rewiring (ODB-0370).
+$victim setDoNotTouch 0
 set clock_pin [$victim findITerm CLK]
 set net [$clock_pin getNet]
 lassign [$victim getLocation] x y
