@@ -499,7 +499,7 @@ def check_sdc(sdc, log, process):
         process.kill()
         return [f"session timed out after {SESSION_TIMEOUT_S} s, see {log}"], ""
     problems, notes = [], []
-    clocks, setup, ports, case, done = [], {}, None, None, False
+    clocks, setup, ports, case, done, spares = [], {}, None, None, False, None
     for line in log.read_text(errors="replace").splitlines():
         if not line.startswith("VIEWS "):
             continue
@@ -522,6 +522,8 @@ def check_sdc(sdc, log, process):
             ports = [int(word) for word in words[2:5]]
         elif tag == "case":
             case = (int(words[2]), words[3:])
+        elif tag == "spares":
+            spares = int(words[2])
         elif tag == "done":
             done = True
         else:
@@ -530,7 +532,7 @@ def check_sdc(sdc, log, process):
         return problems + [f"session ended early with status {status}, see {log}"], ""
     if status != 0:
         problems.append(f"session exited with status {status}, see {log}")
-    if ports is None or case is None or len(setup) != 7:
+    if ports is None or case is None or spares is None or len(setup) != 7:
         return problems + [f"session report incomplete, see {log}"], ""
     for kind, label in (("unconstrained_endpoints", "unconstrained endpoints"),
                         ("no_clock", "register or latch clock pins without a clock")):
@@ -543,6 +545,8 @@ def check_sdc(sdc, log, process):
     total, delayed, clock_ports = ports
     summary = (f"{len(clocks)} clocks ({', '.join(clocks)}), {delayed} of {total} ports with I/O delays "
                f"and {clock_ports} clock ports, {case[0]} case-analysis pins ({' '.join(case[1])})")
+    if spares:
+        summary += f"; {spares} spare flip-flop clock pins, tied low, left out"
     if notes:
         summary += "; check_setup also lists " + ", ".join(notes)
     return problems, summary

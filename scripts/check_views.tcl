@@ -114,11 +114,22 @@ foreach kind $kinds {
   set flags [lmap other $kinds {expr {$other eq $kind}}]
   set findings [sta::check_timing_cmd {*}$flags]
   set names {}
+  set spares 0
   foreach finding $findings {
-    lappend names {*}[lrange $finding 1 end]
+    foreach name [lrange $finding 1 end] {
+      # Spare flip-flops have their clock tied low and carry no function
+      if {$kind eq "no_clock" && [string match spare_* $name]} {
+        incr spares
+      } else {
+        lappend names $name
+      }
+    }
   }
   dict set missing $kind $names
   puts "VIEWS setup $kind [llength $names] [lrange $names 0 4]"
+  if {$kind eq "no_clock"} {
+    puts "VIEWS spares $spares"
+  }
 }
 
 # ----------------------------------------------------------------------------
