@@ -271,7 +271,7 @@ as the failing cases. The findings are listed below with the fix and its cover.
      - serious
      - Each row keeps its own start and length. The script also reads DEF components with a ``SOURCE`` attribute
        (16,308 repair cells), which it had counted as free space.
-     - ``make eco2``: 64 clusters, farthest flip-flop 224.8 um; ``make check-spares`` on the ECO 2 database
+     - ``make eco2``: 62 clusters, farthest flip-flop 223.6 um; ``make check-spares`` on the ECO 2 database
    * - S2
      - The reach was derived from ``sg13g2_nand2_1``, but ``sg13g2_xor2_1`` rises in 0.824 ns into 64.8 fF, and
        ``sg13g2_a21oi_1`` and ``sg13g2_nor2_1`` also exceed the 0.65 ns stage.
@@ -284,7 +284,7 @@ as the failing cases. The findings are listed below with the fix and its cover.
      - The ``cells_added`` ceiling left room for antenna diodes, but ``netlist`` and ``logic`` are kept with only
        ``spare_*`` excepted, and a new diode (``ANTENNA_n``) would fail them.
      - moderate
-     - The ceiling is the 768 spare cells. A tie net cannot need a diode (the tie's own diffusion is 0.30 um2, and
+     - The ceiling is the 744 spare cells. A tie net cannot need a diode (the tie's own diffusion is 0.30 um2, and
        the nets are short); a diode on a rerouted start net fails ``netlist``, which then shows it.
      - ``signoff`` frozen and antenna checks of ``signoff/krill_ofe_eco2.toml``
    * - S4
@@ -303,7 +303,7 @@ as the failing cases. The findings are listed below with the fix and its cover.
    * - S6
      - The plan gave a utilization rise of about one point; 17,360 um2 of spares over the core is 0.43 points.
      - minor
-     - The count fell to 64 clusters (10,683 um2), and the record gives the utilization from the run.
+     - The count fell to 62 clusters (10,349 um2), and the record gives the utilization from the run.
      - the ECO 2 record
    * - S7
      - The plan's text did not match the site script (a 35 um window, a spread limit and a search range that the

@@ -98,7 +98,7 @@ of 106 um for a stage of 0.65 ns counted twice, cannot be met there with complet
 Clusters sit in free sites of the spine and of the macro channels. Candidate sites are the points of a regular
 diamond lattice of 15 um pitch that lie 12 um or more from every macro, so that the cells land in rows outside the
 halos. The sites are the fewest candidates that cover every flip-flop, taken greedily: the first is the candidate
-nearest the read data registers (section 5), and each next one the candidate that reaches the most flip-flops still
+nearest the centre of the read data registers that takes a complete cluster (section 5), and each next one the candidate that reaches the most flip-flops still
 unserved within 222 um. A cluster's flip-flop goes into the free run nearest the site, within 6 rows and 40 um, and
 the other cells, widest first, into the free sites nearest the flip-flop. A site whose cells do not fit, or whose
 cells spread more than 25 um from their centre, is dropped, and a flip-flop counts as served once it lies within
@@ -115,12 +115,12 @@ is given below for release 1.2's layout as ``make`` rebuilds it.
    Item                                 Value
    ===================================  =================================================
    candidate lattice points             5,381
-   sites dropped                        91
-   clusters                             64
-   spare cells                          768, 1.4% of the placed cells
-   farthest flip-flop                   224.8 um from a cluster's centre
-   area                                 10,683 um2, 1.1% of the standard-cell area
-   leakage                              0.13 uW typical, 0.56 uW slow
+   sites dropped                        57
+   clusters                             62
+   spare cells                          744, 1.3% of the placed cells
+   farthest flip-flop                   223.6 um from a cluster's centre
+   area                                 10,349 um2, 1.0% of the standard-cell area
+   leakage                              0.13 uW typical, 0.54 uW slow
    ===================================  =================================================
 
 The utilization before and after is given in the ECO 2 record.
@@ -128,8 +128,8 @@ The utilization before and after is given in the ECO 2 record.
 5 Register read path
 ====================
 
-The first site lies beside the read data registers ``u_regs.reg_rdata``, so that the spares of cluster 0 sit by the
-register port's read multiplexer and the read correction of ECO 1, which forms the revision bits of ``ID``. ECO 3
+Cluster 0 lies 42.4 um from the centre of the read data registers ``u_regs.reg_rdata``, in the spine's crowded north,
+the nearest place that takes a complete cluster, so that its spares sit by the register port's read multiplexer and the read correction of ECO 1, which forms the revision bits of ``ID``. ECO 3
 will raise the revision from 0x02 to 0x03 by metal alone, as follows.
 
 In release 1.2's netlist, ECO 1's correction turns the released identity's bits 1 and 0 from 01 to 10 with two gates
@@ -205,11 +205,11 @@ The targets are goals on the frozen figures.
    ``cells_moved``     0        no start cell moves
    ``cells_removed``   0        no start cell is removed
    ``cells_resized``   0        no start cell is sized
-   ``cells_added``     768      64 clusters of 12 cells; no antenna diode is expected, since each tie net is short and
+   ``cells_added``     744      62 clusters of 12 cells; no antenna diode is expected, since each tie net is short and
                                 driven by the tie cell's diffusion
-   ``nets_rerouted``   700      the 192 new tie nets, and start nets beside the clusters that the router moves to
+   ``nets_rerouted``   700      the 186 new tie nets, and start nets beside the clusters that the router moves to
                                 make room: ECO 1 moved about one such net for two added cells (224 for 477), which
-                                gives about 360 for 768
+                                gives about 350 for 744
    ==================  =======  ===================================================================================
 
 8 Verification

@@ -8,7 +8,7 @@ set spread_limit_um 25.0
 set tie_load_max    8
 
 set database      [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/krill_ofe/final.odb"}]
-set cluster_count [expr {[info exists ::env(SPARES_CLUSTERS)] ? $::env(SPARES_CLUSTERS) : 64}]
+set cluster_count [expr {[info exists ::env(SPARES_CLUSTERS)] ? $::env(SPARES_CLUSTERS) : 62}]
 
 # Role, master and the level that each input is tied to
 set roles {

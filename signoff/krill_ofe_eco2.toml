@@ -116,7 +116,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 768
+max    = 744
 
 [[goal]]
 figure = "nets_rerouted"
