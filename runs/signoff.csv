@@ -82,16 +82,16 @@ krill_ofe_eco2,bench_tile_cycles,17552
 krill_ofe_eco2,bench_warp_cycles,5472
 krill_ofe_eco2,bench_warp_from_ns,555807
 krill_ofe_eco2,bench_warp_to_ns,573752
-krill_ofe_eco2,cell_area_um2,1.00654e+06
+krill_ofe_eco2,cell_area_um2,1.00622e+06
 krill_ofe_eco2,core_area_um2,3.99984e+06
 krill_ofe_eco2,die_area_um2,4.03253e+06
 krill_ofe_eco2,excepted_endpoints,13862
 krill_ofe_eco2,exceptions,30
-krill_ofe_eco2,hold_slack_ns,0.044475
+krill_ofe_eco2,hold_slack_ns,0.044436
 krill_ofe_eco2,max_delays_ns,78.695
 krill_ofe_eco2,period_ns,8.695
-krill_ofe_eco2,power_mw,70.666
-krill_ofe_eco2,setup_slack_ns,0.030276
+krill_ofe_eco2,power_mw,70.6671
+krill_ofe_eco2,setup_slack_ns,0.030295
 krill_ofe_eco2,synth_cells,49020
 krill_ofe_eco2,timed_endpoints,66118
 krill_ofe_eco2,wire_length_um,5.10086e+06
