@@ -285,8 +285,10 @@ as the failing cases. The findings are listed below with the fix and its cover.
        ``spare_*`` excepted, and a new diode (``ANTENNA_n``) would fail them.
      - moderate
      - The ceiling is the 744 spare cells. A tie net cannot need a diode (the tie's own diffusion is 0.30 um2, and
-       the nets are short); a diode on a rerouted start net fails ``netlist``, which then shows it.
-     - ``signoff`` frozen and antenna checks of ``signoff/krill_ofe_eco2.toml``
+       the nets are short). A rerouted start net can: in run 45 the antenna round put three diodes on
+       ``f2_rdata[37]``, and sign-off's frozen check counted them neither as added cells nor as a netlist change.
+     - ``signoff`` frozen and antenna checks of ``signoff/krill_ofe_eco2.toml``: run 46, 744 added, frozen and
+       antenna pass
    * - S4
      - Every spare is ``dont_touch``, and OpenDB refuses to disconnect a pin of a ``dont_touch`` instance
        (ODB-0370), so a fix that cuts a spare's tie stops.

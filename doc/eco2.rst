@@ -69,7 +69,7 @@ and ``spare_N_low_1``. The names survive into the netlist, the DEF and the views
 
 Every spare cell is set ``dont_touch``, so that no later repair sizes, buffers or removes it. The spare flip-flops
 are outside the scan chains, since they carry no function, and a chain through them would lengthen the tester's
-shift for nothing. The project's scan shift and insertion checks therefore leave out the flip-flops named
+shift for nothing. The project's scan shift, insertion and views checks therefore leave out the flip-flops named
 ``spare_*`` and print how many they left out.
 
 3 Reach of a metal-only connection
@@ -98,12 +98,13 @@ of 106 um for a stage of 0.65 ns counted twice, cannot be met there with complet
 Clusters sit in free sites of the spine and of the macro channels. Candidate sites are the points of a regular
 diamond lattice of 15 um pitch that lie 12 um or more from every macro, so that the cells land in rows outside the
 halos. The sites are the fewest candidates that cover every flip-flop, taken greedily: the first is the candidate
-nearest the centre of the read data registers that takes a complete cluster (section 5), and each next one the candidate that reaches the most flip-flops still
-unserved within 222 um. A cluster's flip-flop goes into the free run nearest the site, within 6 rows and 40 um, and
-the other cells, widest first, into the free sites nearest the flip-flop. A site whose cells do not fit, or whose
-cells spread more than 25 um from their centre, is dropped, and a flip-flop counts as served once it lies within
-225 um of a placed cluster's centre. ``flow/krill_ofe/eco2_sites.py`` makes the choice from release 1.2's final DEF,
-and ``eco2.tcl`` places the cells in the sites that it gives, then legalizes them with every start cell locked.
+nearest the centre of the read data registers that takes a complete cluster (section 5), and each next one the
+candidate that reaches the most flip-flops still unserved within 222 um. A cluster's flip-flop goes into the free
+run nearest the site, within 6 rows and 40 um, and the other cells, widest first, into the free sites nearest the
+flip-flop. A site whose cells do not fit, or whose cells spread more than 25 um from their centre, is dropped, and a
+flip-flop counts as served once it lies within 225 um of a placed cluster's centre. ``flow/krill_ofe/eco2_sites.py``
+makes the choice from release 1.2's final DEF, and ``eco2.tcl`` places the cells in the sites that it gives, then
+legalizes them with every start cell locked.
 
 Release 1.2 has 55,945 placed cells without fill, of which 6,737 are flip-flops, spread along both pin edges of
 every channel and over the whole spine. The register spread and the free space, not the area, set the count, which
@@ -129,8 +130,9 @@ The utilization before and after is given in the ECO 2 record.
 ====================
 
 Cluster 0 lies 42.4 um from the centre of the read data registers ``u_regs.reg_rdata``, in the spine's crowded north,
-the nearest place that takes a complete cluster, so that its spares sit by the register port's read multiplexer and the read correction of ECO 1, which forms the revision bits of ``ID``. ECO 3
-will raise the revision from 0x02 to 0x03 by metal alone, as follows.
+the nearest place that takes a complete cluster, so that its spares sit by the register port's read multiplexer and
+the read correction of ECO 1, which forms the revision bits of ``ID``. ECO 3 will raise the revision from 0x02 to
+0x03 by metal alone, as follows.
 
 In release 1.2's netlist, ECO 1's correction turns the released identity's bits 1 and 0 from 01 to 10 with two gates
 on the identity read strobe ``eco1_correction_net_66``, the output of ``eco1_correction_68`` (``sg13g2_and2_1``, the
@@ -152,8 +154,8 @@ slow corner, on the register port's read path, whose bits have as little as 0.15
 ECO 1 Specification, section 6). Such a change would need the AND-OR cell's fast input, or a slack check first.
 
 A fix cuts a spare's input from its tie and joins it to the logic. The ECO script that makes it first clears
-``dont_touch`` on the spare cells that it rewires, since OpenDB refuses to disconnect a pin of a ``dont_touch``
-instance (ODB-0370).
+``dont_touch`` on the spare cells and tie nets that it rewires, since OpenDB refuses to disconnect a pin of a
+``dont_touch`` instance or net (ODB-0370, ODB-0372).
 
 6 ECO flow
 ==========
@@ -166,7 +168,8 @@ which ``eco1.tcl`` sources too.
 1. The fill is removed, and the start cells and nets are recorded.
 2. Each cluster's twelve cells are created in the free sites that ``eco2_sites.py`` gives, their ties connected, and
    legalized with every start cell locked. Every spare cell and tie net is set ``dont_touch``.
-3. Only the new nets are routed, incrementally, and the antennas are checked and repaired.
+3. Only the new nets are routed, incrementally, though the router moves start nets beside them to make room, and
+   the antennas are checked and repaired.
 4. The fill goes back in, a copy is extracted, and any net whose resistor network leaves pins apart is routed again.
 5. The released final stage, GDS stream and views run in the copy.
 
@@ -178,7 +181,7 @@ nets, and sign-off judges that.
 
 Sign-off's frozen check compares the final ECO database with release 1.2's final database as ``make`` rebuilds it.
 It keeps the items below. Each ``except`` names the spare and tie cells only (``spare_*``), because they are the
-ECO's only change.
+ECO's only cells but for any antenna diode that a rerouted start net needs, which the frozen check does not count.
 
 .. table:: Frozen items
 
@@ -205,7 +208,7 @@ The targets are goals on the frozen figures.
    ``cells_moved``     0        no start cell moves
    ``cells_removed``   0        no start cell is removed
    ``cells_resized``   0        no start cell is sized
-   ``cells_added``     744      62 clusters of 12 cells; no antenna diode is expected, since each tie net is short and
+   ``cells_added``     744      62 clusters of 12 cells; a tie net needs no antenna diode, since it is short and
                                 driven by the tie cell's diffusion
    ``nets_rerouted``   700      the 186 new tie nets, and start nets beside the clusters that the router moves to
                                 make room: ECO 1 moved about one such net for two added cells (224 for 477), which
@@ -217,8 +220,12 @@ The targets are goals on the frozen figures.
 
 ``signoff/krill_ofe_eco2.toml`` signs off release 1.3 with release 1.2's limits, feed points, design description,
 bench and synthesized netlist, so that equiv proves the layout with its spares against release 1.2's function. The
-project's own checks run on the ECO 2 database as on the others, and one more measures the spares on the final
-database (``make check-spares``): the cluster count and cells by type, every cluster complete and within 25 um of its
-centre, every flip-flop within 225 um of a complete cluster, every spare input tied within its cluster, no tie over 8 loads, and every spare cell
-``dont_touch``. ``make check-spares-fault`` runs it on a damaged copy of the database, with one cluster removed and
-one input left open, and passes only when the check fails on both.
+project's own checks run on the ECO 2 database as on the others, with the MBIST netlist check expecting ``ID``
+0x4B4F4602, and the scan shift, insertion and views checks leave out the flip-flops named ``spare_*`` and print how
+many they left out.
+
+One more check measures the spares on the final database (``make check-spares``): the cluster count (62) and cells
+by type, every cluster complete and within 25 um of its centre, every flip-flop within 225 um of a complete cluster,
+every spare input tied within its cluster, no tie over 8 loads, outputs open, and every spare cell ``dont_touch``.
+``make check-spares-fault`` runs it on a damaged copy of the database, with one cluster removed and one input left
+open, and passes only when the check fails on both.

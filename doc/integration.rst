@@ -379,7 +379,8 @@ name the design and carry its corner's scale.
 8 Sign-off status
 =================
 
-The block is signed off in release 1.1 (commit 9feec41) and in release 1.2 (commit 647f2dc). Release 1.1's release
+The block is signed off in release 1.1 (commit 9feec41) and in release 1.2 (commit 647f2dc), and release 1.3 (commit
+6a9f585) passed its release run. Release 1.1's release
 run ended SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
 folder.
 
@@ -391,3 +392,31 @@ release run (run 38) ended SIGNOFF PASS with 32 checks passed, with setup +0.030
 on the same commit, rebuilt both releases and signed off both, with the project's own checks passing on each. The
 views of release 1.2 are built by ``make eco1-views`` into ``build/eco1/build/krill_ofe/views``, with the same names.
 The weaknesses that remain are listed in the README, section Open items.
+
+Release 1.3 is release 1.2 with ECO 2 (the krill-ofe ECO 2 Specification), which adds 62 spare clusters to the base
+layers and changes no function: ``ID`` stays 0x4B4F4602. Its pins, pin order, outline, clock tree, netlist and every
+placed cell of release 1.2 are unchanged but for the spares, as sign-off's frozen check confirms, so the abstract, the
+Liberty models' pins and arcs and the supply connections above hold for it too. The spares carry no function and
+must be kept by chip-level tools.
+
+.. table:: Spare cells of release 1.3
+
+   ==================  =============================================================================================
+   Item                Value
+   ==================  =============================================================================================
+   clusters            62: 28 in the spine, 17 in the west column's channels, 17 in the east column's
+   cells               744, 12 a cluster: one ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``, ``sg13g2_nand2_1``,
+                       ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_4``, two
+                       ``sg13g2_inv_1``, one ``sg13g2_tiehi`` and two ``sg13g2_tielo``
+   names               ``spare_N_ROLE`` for cells and ``spare_N_high``, ``spare_N_low_0``, ``spare_N_low_1`` for the
+                       tie nets; every spare cell and tie net is ``dont_touch``
+   connections         every input tied within its cluster, outputs open; the spare flip-flops' clocks held low and
+                       resets high, outside the scan chains
+   reach               every flip-flop within 225 um (Manhattan) of a complete cluster's centre
+   area and leakage    10,349 um2; 0.13 uW at the typical corner
+   ==================  =============================================================================================
+
+The views of release 1.3 are built by ``make eco2-views`` into ``build/eco2/build/krill_ofe/views``, with the same
+names. Its release run (run 47) ended SIGNOFF PASS with 32 checks passed, with setup +0.030 ns and hold +0.044 ns,
+port skew 0.411 ns against 0.5, and power 70.67 mW in the warp window. Release 1.2's release run on the same commit
+also ended SIGNOFF PASS with 32 passed.

@@ -64,6 +64,13 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    40   647f2dc  clean build, ECO, round 2 kept      -0.034 E  -0.03 E   +0.011  -         0    987,186     55,466  ``r13_release12.rst``
    40   647f2dc  clean build, release 1.1 sign-off   +0.172 S  -         +0.045  -         0    987,186     55,466  ``r13_release12.rst``
    40   647f2dc  clean build, ECO 1 sign-off         +0.030 S  -         +0.045  -         0    995,859     55,945  ``r13_release12.rst``
+   41   3522109  ECO 1 stage, shared ECO steps      -         -         -       -         0    995,859     55,945  ``r14_eco2.rst``
+   42   a51d68b  ECO 2 (64 clusters), sign-off       +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``
+   43   7391aac  ECO 2 (64 clusters), record run     +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``
+   44   7391aac  ECO 2 (64 clusters), release run    +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``
+   45   b7c7e12  ECO 2 (62 clusters), make           -         -         -       -         0    1,006,225   56,692  ``r14_eco2.rst``
+   46   b7c7e12  ECO 2, record run                   +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
+   47   6a9f585  ECO 2, release run                  +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -89,4 +96,8 @@ stages' content hashes are unchanged). Run 29 reran the ECO and later stages of 
 at commit e2130ca. Run 30 is ``make signoff`` in a clean clone of commit 74f1ef5, every stage from an empty build folder;
 its verdict is SIGNOFF PASS, and its record and release runs were made on commit 9feec41, which adds only the record.
 Runs 38 and 39 are the release runs of both releases on runs 37's and 30's databases, and run 40 is ``make signoff``
-in a clean clone of commit 647f2dc from an empty build folder, whose databases equal runs 30's and 37's byte for byte.
+in a clean clone of commit 647f2dc from an empty build folder, whose databases equal runs 30's and 37's byte for byte. Run 41 is
+``eco1.tcl`` run by hand on run 30's database after the ECO steps moved into a shared file; its figures are run 37's,
+since its database is. Run 42 is ``make eco2-views`` from the working tree that commit a51d68b holds, and runs 43 and
+44 read its database; they are superseded by runs 45 to 47 (62 clusters), whose database ``make eco2-views`` built
+at commit b7c7e12. Runs 46 and 47 read it in checkouts of the commits shown.

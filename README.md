@@ -16,10 +16,38 @@ placement of run 24 is in `runs/place.png`.
 
 ## Status
 
-**Release 1.1** (commit 9feec41, run 30) and **release 1.2** (commit 647f2dc) are **signed off**. Release 1.2 is
-release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at 0x2C and raises `ID` to 0x4B4F4602
-(doc/interface.rst, section 5.2; doc/eco1.rst). The design is built with two lanes from commit dc91f33, as the
+**Release 1.1** (commit 9feec41, run 30) and **release 1.2** (commit 647f2dc) are **signed off**, and **release 1.3**
+(commit 6a9f585) passed its release run (run 47); its clean build (run 48) started at 07:16 UTC and was still running
+when this was written. Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at 0x2C
+and raises `ID` to 0x4B4F4602 (doc/interface.rst, section 5.2; doc/eco1.rst). Release 1.3 is release 1.2 with ECO 2,
+which adds 62 spare clusters of 12 cells (744 cells) to the base layers, so that a later fix can be made in metal
+alone, and changes no function (doc/eco2.rst). The design is built with two lanes from commit dc91f33, as the
 requirements allow when the trial synthesis needs them, and the limit is 19,000 cycles a tile pair.
+
+Release 1.3 carries its spares in 28 clusters in the spine, 17 in the west column's channels and 17 in the east
+column's, each with a scan flop with reset, a 2:1 mux, NAND2, NOR2, XOR2, AOI21, two inverters, a buffer and three
+tie cells, every input tied, every cell `dont_touch` and named `spare_N_ROLE`. Every flip-flop lies within 225 um of
+a complete cluster (at most 223.6 um, `make check-spares`), and cluster 0 lies 42.4 um from the read data registers,
+so that its spares can raise the revision of `ID` to 0x03 by one pin (ECO 2 Specification, section 5). Its runs are
+recorded in `runs/r14_eco2.rst`:
+
+- Run 45 built ECO 2 with `make eco2-views` on release 1.2's final database as `make` rebuilds it, at commit
+  b7c7e12, and run 46, the record run on that database, ended **SIGNOFF PASS** (31 passed) and wrote release 1.3's
+  rows of `runs/signoff.csv` (commit 6a9f585).
+- Run 47, `signoff run signoff/krill_ofe_eco2.toml --release` on commit 6a9f585, ended **SIGNOFF PASS** with 32 passed
+  (lock compared, record 34 of 34 against run 46's rows), in 17 minutes. The release runs of releases 1.2 and 1.1
+  on the same commit ended **SIGNOFF PASS** with 32 and 31 passed (20 and 20 minutes), so both stay signed off
+  from this checkout.
+- Run 48, one `make signoff` in a fresh clone of commit 6a9f585 with an empty build folder, started at 07:16 UTC
+  and was still running when this was written.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed 6 of 6 on commit 17d6c84 in 13.2 minutes; the later
+  commits change no file that CI reads.
+- Run 41 ran ECO 1's stage with the ECO steps that both ECO scripts now share and wrote release 1.2's routed
+  database byte for byte. Runs 42 to 44 signed off an earlier ECO 2 database of 64 clusters and are superseded: the
+  views check then failed on the spare flip-flops' tied clocks, and the cluster meant for the read path had been
+  dropped.
+
+Release 1.2's record follows.
 
 On commit 647f2dc (`runs/r13_release12.rst`):
 
@@ -59,27 +87,28 @@ The hand-off views of both releases declare VDD and VSS as supply pins (`pg_pin`
 The targets are listed below against the latest measured figures of each release. Every figure names the run (see
 `runs/README.rst`).
 
-| Target | Limit | Release 1.1 (runs 30 and 40) | Release 1.2 (runs 37 and 40) | Source |
-|---|---|---|---|---|
-| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.172 ns (func and mbist), +7.419 ns (shift) | +0.030 ns (func and mbist), +7.416 ns (shift) | sign-off |
-| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.045 ns at the fast corner | +0.045 ns at the fast corner | sign-off |
-| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.328 ns slow, 1.109 ns fast | 2.340 ns slow, 1.118 ns fast | `make check-insertion` |
-| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | pass (port skew 0.312 ns against 0.5) | pass (port skew 0.411 ns against 0.5) | sign-off sdc, constrained, exceptions, clocks |
-| Clock slew | <= 150 ps | 88.8 ps at the typical corner | 88.8 ps at the typical corner | sign-off |
-| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% and 0.380% at the peak (1.6% bar); 0.503% at 1.25 x | 0.409% at the peak; 0.512% at 1.25 x | sign-off ir and `make check-ir` |
-| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 at 0.760 of the derated limit, VSS TopVia1 0.508 | worst VDD Metal1 at 0.766, VSS TopVia1 0.513 | `make check-em` |
-| MBIST load by macro column | <= functional peak of the column | at most 0.93 | at most 0.93 | `make power-windows`, `make check-em` |
-| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | 17,552 | sign-off bench |
-| Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | bench 13/13, coverage and mutants pass | sign-off |
-| Electrical (slew, capacitance, fanout) | Liberty limits | no pin over; worst macro output 57.59 fF against 64 | no pin over; worst macro output 57.59 fF against 64 | sign-off |
-| Layout (DRC, LVS, antenna, routing) | clean | the kit's deck 0 markers, LVS matches | the kit's deck 0 markers, LVS matches, antenna and routing pass | sign-off |
-| Die area | 4,000,000 to 4,080,000 um2 | 4,032,529 um2 | 4,032,529 um2 (frozen outline) | sign-off |
-| ECO: start cells moved, removed | 0, 0 | - | 0, 0 | sign-off frozen and goals |
-| ECO: cells added, nets rerouted | <= 600, <= 1,000 | - | 477, 804 | sign-off frozen and goals |
+| Target | Limit | Release 1.1 (runs 30 and 40) | Release 1.2 (runs 37 and 40) | Release 1.3 (runs 45 and 46) | Source |
+|---|---|---|---|---|---|
+| Setup, slow corner, 0.26 ns uncertainty, all modes | WNS >= 0 | +0.172 ns (func and mbist), +7.419 ns (shift) | +0.030 ns (func and mbist), +7.416 ns (shift) | +0.030 ns (func and mbist), +7.416 ns (shift) | sign-off |
+| Hold, slow and fast corners, 0.05 ns uncertainty | WNS >= 0 | +0.045 ns at the fast corner | +0.045 ns at the fast corner | +0.044 ns at the fast corner | sign-off |
+| Clock insertion delay at every flop and macro clock pin | <= 3.0 ns | 2.328 ns slow, 1.109 ns fast | 2.340 ns slow, 1.118 ns fast | 2.340 ns slow, 1.118 ns fast | `make check-insertion` |
+| Port budgets (tile 3.5/3.9, flow 3.5/3.9, register 4.3, TAP 50 ns) | as locked | pass (port skew 0.312 ns against 0.5) | pass (port skew 0.411 ns against 0.5) | pass (port skew 0.411 ns against 0.5) | sign-off sdc, constrained, exceptions, clocks |
+| Clock slew | <= 150 ps | 88.8 ps at the typical corner | 88.8 ps at the typical corner | 88.8 ps at the typical corner | sign-off |
+| Static IR drop at 1.25 x peak power | <= 2% a rail | 0.402% and 0.380% at the peak (1.6% bar); 0.503% at 1.25 x | 0.409% at the peak; 0.512% at 1.25 x | 0.409% at the peak; 0.511% at 1.25 x | sign-off ir and `make check-ir` |
+| Straps and vias at 1.25 x peak | <= 60% of LEF DC limit | worst VDD Metal1 at 0.760 of the derated limit, VSS TopVia1 0.508 | worst VDD Metal1 at 0.766, VSS TopVia1 0.513 | worst VDD Metal1 at 0.764, VSS TopVia1 0.508 | `make check-em` |
+| MBIST load by macro column | <= functional peak of the column | at most 0.93 | at most 0.93 | at most 0.93 | `make power-windows`, `make check-em` |
+| Cycles a tile pair, two lanes | <= 19,000 | 17,552 | 17,552 | 17,552 | sign-off bench |
+| Bench, coverage, mutants | sign-off bars | bench 13/13, coverage and mutants pass | bench 13/13, coverage and mutants pass | bench 13/13, coverage and mutants pass | sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty limits | no pin over; worst macro output 57.59 fF against 64 | no pin over; worst macro output 57.59 fF against 64 | no pin over | sign-off |
+| Layout (DRC, LVS, antenna, routing) | clean | the kit's deck 0 markers, LVS matches | the kit's deck 0 markers, LVS matches, antenna and routing pass | the kit's deck 0 markers, LVS matches, antenna and routing pass | sign-off |
+| Die area | 4,000,000 to 4,080,000 um2 | 4,032,529 um2 | 4,032,529 um2 (frozen outline) | 4,032,529 um2 (frozen outline) | sign-off |
+| ECO: start cells moved, removed | 0, 0 | - | 0, 0 | 0, 0 (and 0 resized) | sign-off frozen and goals |
+| ECO: cells added, nets rerouted | <= 600, <= 1,000 | - | 477, 804 | 744, 336 (ceilings 744 and 700) | sign-off frozen and goals |
 
 Sizes: release 1.1 has 38,930 logic cells by sign-off's count and 55,451 placed cells (run 30), cell area
 987,186 um2, 59.5% of the core; release 1.2 has 55,945 instances by the flow's count and cell area 995,859 um2, 59.7%
-(run 37). The plan estimated 32,500; the Specification, section 13, gives the reasons, and
+(run 37); release 1.3 has 56,692 instances by the flow's count (56,677 placed cells by sign-off's, without the macros) and
+cell area 1,006,225 um2, 60.0% (run 46). The plan estimated 32,500; the Specification, section 13, gives the reasons, and
 `runs/r01_first_synthesis.rst` the lane decision.
 
 **RTL freeze** is declared at commit dc91f33, which sets two lanes, and the outline is fixed from it: a 3:2 die of
@@ -89,9 +118,24 @@ later change is an ECO patch. Release 1.0 (commit c483949, run 28) was not signe
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` does not exist. Every check of both releases ran in run 40.
+No sign-off item is open, and `signoff/pending` does not exist. Release 1.3's sign-off checks ran in runs 46 and 47,
+and its own checks (9 of 9) on run 45's database.
 
 The following weaknesses stand:
+
+- ECO 2: the spares have not been used. Their reach (225 um at a 0.70 ns stage of `sg13g2_xor2_1`) and the one-pin
+  change that would make revision 0x03 (ECO 2 Specification, sections 3 and 5) rest on the Liberty tables and the
+  netlist, not on a routed fix. A fix must clear `dont_touch` on the spares it rewires (design review S4).
+- ECO 2: the reach is 225 um, not the 150 um that a wire crossed twice at 0.65 ns would give, because the north edge of
+  the spine has no free run for a spare flip-flop within 221 um of its last 13 flip-flops. The farthest flip-flop
+  (`u_pyramid.average[42]`) lies 223.6 um from its cluster's centre. The 62 clusters are 1.3% of the placed cells.
+- Release 1.3 keeps ECO 1's scan chains: two chains of 860 flip-flops and six of 828 or fewer, because ECO 1 spliced
+  its counter registers in segments of 16 onto the two chains nearest on their clock tree. Each pattern shifts 860
+  cycles where 836 would do (2.9% more). A metal-only change can rebalance them; ECO 2 leaves every start connection
+  as it was (`runs/r14_eco2.rst`, section 8).
+- No release has decoupling cells in its fill. The fill list was set to the kit's four plain fill cells when the
+  routing stage was written, and no target of the block (static IR drop and current density at the peak) depends on
+  decoupling, so dynamic supply noise is neither served nor analysed (`runs/r14_eco2.rst`, section 8).
 
 - ECO 1: the released repair rounds do no repair on the ECO's database. With every start cell held, their first round
   stops at RSZ-3017 (a buffer before a held load) and keeps round 0, so `eco1.tcl` extracts, routes open nets again
@@ -110,7 +154,6 @@ The following weaknesses stand:
   both releases' GDS at a cumulative ratio of 200.46 against 200, at gates of `_77724_` fed by flow-bank read data
   (the GDS of runs 30 and 37, `runs/r13_release12.rst`, section 4). The notes of the sign-off command allow up to 220
   with that deck, and sign-off's antenna check and the kit's deck pass; the net was left as it is.
-- ECO 1: two scan chains took 32 new registers each, so the longest chain has 860 flip-flops against 828.
 - ECO 1 mutants pass sign-off's bars with eight survivors: release 1.1's seven and survivor 6 (`u_warp.bank_pixel`
   never reset), which sign-off had set aside by rule on release 1.1 and drew on the patched copy; `bank_pixel`
   reloads every cycle and is used only under a reset valid, so the ports cannot show it (by reading the RTL).
@@ -137,7 +180,7 @@ The following weaknesses stand:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), integration datasheet (`integration.rst`), design review (`design_review.rst`), ECO 1 specification (`eco1.rst`) |
+| `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), integration datasheet (`integration.rst`), design review (`design_review.rst`), ECO 1 and ECO 2 specifications (`eco1.rst`, `eco2.rst`) |
 | `eco/eco1/` | ECO 1's RTL and bench patches, the drawn read correction and the patched copy's design description |
 | `rtl/` | SystemVerilog, one module a file; `ofe_pkg.sv` sets `LANES = 2` |
 | `tb/` | self-checking top-level testbench |
@@ -168,11 +211,15 @@ Python 3 runs the model.
 | `make views` | hand-off views in `build/krill_ofe/views`: LEF abstract, SPEF and Liberty at the slow, typical and fast corners, SDC per mode, GDS and both netlists |
 | `make check-views` | the views read back: pin lists, each mode's SDC on the sign-off netlist, SPEF corners |
 | `make check-saturation` | formal proofs of the cycle counters' saturation and of the read of 0x2C, on release 1.1's RTL and the patched copy (`make eco1-src` first) |
-| `make signoff` | release 1.1 to the GDS, then side by side: its views, `signoff run`, power windows and own checks (`signoff-release`), and ECO 1's stages, views, `signoff run`, power windows and own checks (`signoff-eco1`) |
+| `make signoff` | release 1.1 to the GDS, then side by side: its views, `signoff run`, power windows and own checks (`signoff-release`), ECO 1's stages, views, `signoff run`, power windows and own checks (`signoff-eco1`), and ECO 2's (`signoff-eco2`, with the spare check) |
 | `make eco1-src` | the patched copy in `build/eco1` (release 1.1's RTL, bench and scripts with `eco/eco1/*.patch` applied) |
 | `make eco1-views` | ECO 1 on release 1.1's final database: changed registers, netlist patch, `eco1.tcl`, the released rounds, final stage, GDS and views in `build/eco1/build/krill_ofe` |
 | `make eco1-picture` | `runs/eco1.png`, the ECO's cells on the routed layout |
 | `signoff run signoff/krill_ofe_eco1.toml` | ECO 1's sign-off |
+| `make eco2-views` | ECO 2 on release 1.2's final database: spare sites (`eco2_sites.py`), `eco2.tcl`, the released final stage, GDS and views in `build/eco2/build/krill_ofe` |
+| `make eco2-picture` | `runs/eco2.png`, the spare clusters on the routed layout |
+| `make check-spares` | the spares of a database (`CHECK_ODB`): clusters complete, ties, `dont_touch`, reach of every flip-flop |
+| `signoff run signoff/krill_ofe_eco2.toml` | ECO 2's sign-off |
 | `make power-windows` | power of the final database in the finest level's warp pass and in each MBIST group's run (`signoff/krill_ofe_power.toml`) |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/krill_ofe.toml` | the sign-off |
