@@ -379,8 +379,8 @@ name the design and carry its corner's scale.
 8 Sign-off status
 =================
 
-The block is signed off in release 1.1 (commit 9feec41) and in release 1.2 (commit 647f2dc), and release 1.3 (commit
-6a9f585) passed its release run. Release 1.1's release
+The block is signed off in release 1.1 (commit 9feec41), release 1.2 (commit 647f2dc) and release 1.3 (commit
+6a9f585). Release 1.1's release
 run ended SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
 folder.
 
@@ -419,4 +419,5 @@ must be kept by chip-level tools.
 The views of release 1.3 are built by ``make eco2-views`` into ``build/eco2/build/krill_ofe/views``, with the same
 names. Its release run (run 47) ended SIGNOFF PASS with 32 checks passed, with setup +0.030 ns and hold +0.044 ns,
 port skew 0.411 ns against 0.5, and power 70.67 mW in the warp window. Release 1.2's release run on the same commit
-also ended SIGNOFF PASS with 32 passed.
+also ended SIGNOFF PASS with 32 passed. Run 48, one ``make signoff`` from an empty build folder on commit 6a9f585,
+rebuilt all three releases and signed off all three, with the project's own checks passing on each.

@@ -71,6 +71,9 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    45   b7c7e12  ECO 2 (62 clusters), make           -         -         -       -         0    1,006,225   56,692  ``r14_eco2.rst``
    46   b7c7e12  ECO 2, record run                   +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
    47   6a9f585  ECO 2, release run                  +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
+   48   6a9f585  clean build, release 1.1 sign-off   +0.172 S  -         +0.045  -         0    987,186     55,466  ``r14_eco2.rst``
+   48   6a9f585  clean build, ECO 1 sign-off         +0.030 S  -         +0.045  -         0    995,859     55,945  ``r14_eco2.rst``
+   48   6a9f585  clean build, ECO 2 sign-off         +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -100,4 +103,5 @@ in a clean clone of commit 647f2dc from an empty build folder, whose databases e
 ``eco1.tcl`` run by hand on run 30's database after the ECO steps moved into a shared file; its figures are run 37's,
 since its database is. Run 42 is ``make eco2-views`` from the working tree that commit a51d68b holds, and runs 43 and
 44 read its database; they are superseded by runs 45 to 47 (62 clusters), whose database ``make eco2-views`` built
-at commit b7c7e12. Runs 46 and 47 read it in checkouts of the commits shown.
+at commit b7c7e12. Runs 46 and 47 read it in checkouts of the commits shown, and run 48 is ``make signoff`` in a clean clone of commit
+6a9f585 from an empty build folder, whose three databases equal runs 30's, 37's and 45's byte for byte.

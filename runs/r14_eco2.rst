@@ -25,8 +25,8 @@ lock check compared the locked files.
    46   ``signoff run signoff/krill_ofe_eco2.toml --record``       27 min      SIGNOFF PASS, 31 passed; rows
         on run 45's database                                                   written
    47   ``signoff run signoff/krill_ofe_eco2.toml --release``      17 min      SIGNOFF PASS, 32 passed
-   48   ``make signoff`` with an empty build folder                started     running when this record
-                                                               07:16 UTC   was written
+   48   ``make signoff`` with an empty build folder                4 h 02 min  SIGNOFF PASS for all three releases,
+                                                                               own checks 8, 8 and 9 of 9
    ===  =========================================================  ==========  ======================================
 
 The release runs of releases 1.2 and 1.1 were made again on commit 6a9f585 beside run 48, on runs 37's and 30's
@@ -48,7 +48,7 @@ shares with it: the snapshots of cells and nets, legalization with every start c
 changed nets, the antenna rounds, the extraction in a session of its own and the search for open nets. Run 41 ran
 the changed script on release 1.1's final database at eight threads, as ``make`` does, and its ``route.odb`` and
 report are byte for byte those of run 37. The later stages of release 1.2 read only that database and released
-scripts, so release 1.2 rebuilds unchanged, and run 45 shows it from nothing.
+scripts, so release 1.2 rebuilds unchanged, and run 48 shows it from nothing.
 
 3 Sites and placement
 =====================
@@ -222,7 +222,72 @@ The stricter antenna deck of the sign-off command's notes, run once on release 1
 single net as on releases 1.1 and 1.2 (``_77724_``, cumulative ratio 200.46 against 200, which the notes allow up to
 220), so ECO 2 added none; ``f2_rdata[37]`` is protected by its new diodes.
 
-8 Review weaknesses
+8 Clean build
+=============
+
+Run 48 is ``make signoff`` in a fresh clone of commit 6a9f585 whose build folder was empty. It started at 07:16:10
+UTC and ended at 11:18:40 with status 0 (4 h 02 min). Release 1.1's stages ran first at eight threads (1 h 39 min to the final stage). Then ECO 1's stages
+ran beside release 1.1's views and sign-off, ECO 2's stages beside ECO 1's sign-off, and ECO 2's sign-off last, each
+sign-off at five threads and every ECO stage at eight; each release's power windows and own checks followed its
+sign-off. The load stayed within the machine's 15 cores (load average 8 to 11) and 48 GB. The stage times are listed
+below.
+
+.. table:: Stage times of run 48
+
+   ===================  ========  ======================================================================
+   Stage                Time (s)  Result
+   ===================  ========  ======================================================================
+   synth                35        release 1.1
+   floorplan            8
+   place                234
+   cts                  174
+   grt                  1,378
+   route                2,229
+   eco                  1,807
+   final                94        ``final.odb`` and ``final.v`` byte for byte run 30's
+   views                103       seven view stages and the GDS
+   eco1_src to          41        patched copy, synthesis (34 s), register diff, cones, correction, patch
+   eco1_patch
+   eco1                 1,252     with the shared ECO steps
+   eco1_rounds          88
+   eco1_final           85        ``final.odb`` and ``final.v`` byte for byte run 37's
+   eco1 views           131       seven view stages and the GDS
+   eco2_src, sites      5
+   eco2                 1,134     one open clock net rerouted and three diodes, as in run 45
+   eco2_final           94        ``final.odb`` and ``final.v`` byte for byte run 45's
+   eco2 views           104       seven view stages and the GDS
+   ===================  ========  ======================================================================
+
+Each GDS equals the earlier run's but for the dates in its library and structure records (273 of them), which the
+stream writer sets. The sign-off runs inside ``make signoff`` gave the following verdicts.
+
+.. table:: Sign-off runs of run 48
+
+   ================  ========  ========================================  ============================================
+   Configuration     Time (s)  Verdict                                   Main figures
+   ================  ========  ========================================  ============================================
+   krill_ofe         1,973     SIGNOFF PASS, 31 passed; frozen,          setup +0.172 ns, hold +0.045 ns,
+                               rebuilt, levels not applicable            power 70.07 mW, IR 0.402%
+   krill_ofe_eco1    2,132     SIGNOFF PASS, 32 passed; rebuilt,         setup +0.030 ns, hold +0.045 ns,
+                               levels not applicable                     power 70.66 mW, IR 0.409%,
+                                                                         frozen 477 added, 804 nets
+   krill_ofe_eco2    1,988     SIGNOFF PASS, 32 passed; rebuilt,         setup +0.030 ns, hold +0.044 ns,
+                               levels not applicable                     power 70.67 mW, IR 0.409%,
+                                                                         frozen 744 added, 336 nets
+   ================  ========  ========================================  ============================================
+
+The times are those of each run's last check (DRC), and the three record checks compared 34 figures each and passed.
+The power windows and own checks of each release followed. Release 1.1 passed 8 of 8 and release 1.2 8 of 8, with
+run 40's figures (insertion 2.328 and 2.340 ns, worst strap 0.760 and 0.766, IR at 1.25 times peak 0.503% and
+0.512%), and release 1.3 passed 9 of 9 with run 45's figures: insertion 2.340 ns, worst strap 0.764, IR 0.511%,
+6,686 flip-flops shifted with 62 spares left out, MBIST with ``ID`` 0x4B4F4602 at both corners, views 16 of 16,
+and 62 complete clusters with the farthest flip-flop at 223.6 um. Run 48 therefore meets the ECO's done criterion:
+SIGNOFF PASS for ``krill_ofe``, ``krill_ofe_eco1`` and ``krill_ofe_eco2`` from an empty build folder, with every own
+check passing on all three. It took 53 minutes longer than run 40, which built two releases: ECO 2's stages
+(22 min), its sign-off and its own checks came after ECO 1's, and the sign-offs ran at five threads instead of
+seven.
+
+9 Review weaknesses
 ===================
 
 Two weaknesses found in the review of ECO 1 stand as follows.
@@ -242,7 +307,7 @@ peak load, and neither depends on capacitance. The kit's OpenROAD platform lists
 0.1 mW over the free rows, and are not fixed here, since ECO 2 changes only the spare sites. Dynamic supply noise is
 not analysed.
 
-9 Failed or unchecked
+10 Failed or unchecked
 =====================
 
 - Run 42's record check failed, as expected for a new configuration, until run 43 wrote its rows; runs 42 to 44

@@ -17,10 +17,10 @@ placement of run 24 is in `runs/place.png`.
 ## Status
 
 **Release 1.1** (commit 9feec41, run 30) and **release 1.2** (commit 647f2dc) are **signed off**, and **release 1.3**
-(commit 6a9f585) passed its release run (run 47); its clean build (run 48) started at 07:16 UTC and was still running
-when this was written. Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at 0x2C
-and raises `ID` to 0x4B4F4602 (doc/interface.rst, section 5.2; doc/eco1.rst). Release 1.3 is release 1.2 with ECO 2,
-which adds 62 spare clusters of 12 cells (744 cells) to the base layers, so that a later fix can be made in metal
+(commit 6a9f585) is **signed off**: its release run (run 47) and one `make signoff` from an empty build folder (run
+48) ended SIGNOFF PASS. Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at
+0x2C and raises `ID` to 0x4B4F4602 (doc/interface.rst, section 5.2; doc/eco1.rst). Release 1.3 is release 1.2 with ECO
+2, which adds 62 spare clusters of 12 cells (744 cells) to the base layers, so that a later fix can be made in metal
 alone, and changes no function (doc/eco2.rst). The design is built with two lanes from commit dc91f33, as the
 requirements allow when the trial synthesis needs them, and the limit is 19,000 cycles a tile pair.
 
@@ -38,8 +38,11 @@ recorded in `runs/r14_eco2.rst`:
   (lock compared, record 34 of 34 against run 46's rows), in 17 minutes. The release runs of releases 1.2 and 1.1
   on the same commit ended **SIGNOFF PASS** with 32 and 31 passed (20 and 20 minutes), so both stay signed off
   from this checkout.
-- Run 48, one `make signoff` in a fresh clone of commit 6a9f585 with an empty build folder, started at 07:16 UTC
-  and was still running when this was written.
+- Run 48, one `make signoff` in a fresh clone of commit 6a9f585 with an empty build folder, built release 1.1 from
+  synthesis, then ECO 1 and ECO 2 on their start databases beside the earlier releases' sign-off, and ended
+  **SIGNOFF PASS** for `krill_ofe` (31 passed), `krill_ofe_eco1` (32 passed) and `krill_ofe_eco2` (32 passed), with
+  the project's own checks passing 8 of 8, 8 of 8 and 9 of 9. It took 4 h 02 min at eight threads for the stages and
+  five for each sign-off. All three final databases and netlists are byte for byte those of runs 30, 37 and 45.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 6 of 6 on commit 17d6c84 in 13.2 minutes; the later
   commits change no file that CI reads.
 - Run 41 ran ECO 1's stage with the ECO steps that both ECO scripts now share and wrote release 1.2's routed
@@ -118,8 +121,7 @@ later change is an ECO patch. Release 1.0 (commit c483949, run 28) was not signe
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` does not exist. Release 1.3's sign-off checks ran in runs 46 and 47,
-and its own checks (9 of 9) on run 45's database.
+No sign-off item is open, and `signoff/pending` does not exist. Every check of the three releases ran in run 48.
 
 The following weaknesses stand:
 
