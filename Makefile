@@ -251,6 +251,84 @@ eco2-picture: eco2-final
 	@mkdir -p runs
 	cp $(ECO2_BUILD)/reports/eco2.png runs/eco2.png
 
+# ----------------------------------------------------------------------------
+# ECO 3 (release 1.4)
+# ----------------------------------------------------------------------------
+# ECO 1's patches and then eco/eco3's go into a copy of their own. The
+# registers whose next state changes from release 1.3 take new cones from the
+# copy's synthesis, on release 1.3's final database, and the final stage and
+# views run inside the copy.
+ECO3          := build/eco3
+ECO3_BUILD    := $(ECO3)/build/$(DESIGN)
+ECO3_PATCHES  := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+ECO3_RTL       = $(addprefix $(ECO3)/,$(RTL_FILES))
+ECO3_VIEWS    := $(ECO3_BUILD)/views
+ECO3_VIEW_DEPS = $(ECO3_BUILD)/final.odb $(ECO3)/flow/scripts/views.tcl $(wildcard constraints/*.sdc)
+ECO3_VIEW_RUN  = sh -c 'cd $(ECO3) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl'
+
+.PHONY: eco3-src eco3-synth eco3 eco3-final eco3-views eco3-picture
+
+eco3-src:
+	$(call run_stage,eco3_src,$(ECO3_PATCHES) $(ECO1_SOURCES) eco/eco3/design.py,$(ECO3)/design.json,\
+	  sh -c 'rm -rf $(ECO3)/rtl $(ECO3)/tb $(ECO3)/flow $(ECO3)/constraints && \
+	         cp -r rtl tb flow constraints $(ECO3)/ && \
+	         for patch_file in $(ECO3_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO3) -i $(CURDIR)/$$patch_file || exit 1; done && \
+	         python3 eco/eco3/design.py design.json $(ECO3) > $(ECO3)/design.json',$(ECO3_BUILD))
+
+eco3-synth: eco3-src
+	$(call run_stage,eco3_synth,$(ECO3_RTL) $(ECO3)/flow/scripts/synth.tcl,$(ECO3_BUILD)/synth.v,\
+	  sh -c 'cd $(ECO3) && env SYNTH_FILES="$(RTL_FILES)" $(YOSYS) -c flow/scripts/synth.tcl',$(ECO3_BUILD))
+
+# The register diff compares release 1.3's RTL (ECO 1's copy) with the copy's,
+# and the cones are cut against release 1.3's final netlist, whose names are
+# the database's.
+eco3: eco2-final eco1-src eco3-synth
+	$(call run_stage,eco3_diff,$(ECO1_RTL) $(ECO3_RTL) flow/krill_ofe/eco1_diff.tcl flow/krill_ofe/eco1_diff.py $(COMMON),\
+	  $(ECO3_BUILD)/eco3_changed.txt,sh -c 'env ECO_RELEASED="$(ECO1_RTL)" ECO_PATCHED="$(ECO3_RTL)" \
+	    ECO_TARGET=$(ECO3_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_diff.tcl && \
+	    python3 flow/krill_ofe/eco1_diff.py $(ECO3_BUILD)/diff_released.json $(ECO3_BUILD)/diff_patched.json \
+	      $(ECO3_BUILD)/eco3_changed.txt',$(ECO3_BUILD))
+	$(call run_stage,eco3_cones,$(ECO2_BUILD)/final.v $(ECO3_BUILD)/synth.v $(ECO3_BUILD)/eco3_changed.txt \
+	  $(ECO3_BUILD)/diff_patched.json flow/krill_ofe/eco3_patch.py flow/krill_ofe/eco1_diff.py flow/krill_ofe/eco1_patch.py flow/krill_ofe/eco1_cones.tcl $(COMMON),\
+	  $(ECO3_BUILD)/eco1_cones_mapped.v,\
+	  sh -c 'python3 flow/krill_ofe/eco3_patch.py cones $(ECO2_BUILD)/final.v $(ECO3_BUILD)/synth.v \
+	    $(ECO3_BUILD)/eco3_changed.txt $(ECO3_BUILD)/diff_patched.json $(ECO3_BUILD)/eco1_cones.v && \
+	    env ECO_TARGET=$(ECO3_BUILD) $(YOSYS) -c flow/krill_ofe/eco1_cones.tcl',$(ECO3_BUILD))
+	$(call run_stage,eco3_patch,$(ECO2_BUILD)/final.v $(ECO3_BUILD)/synth.v $(ECO3_BUILD)/eco1_cones_mapped.v \
+	  flow/krill_ofe/eco3_patch.py,$(ECO3_BUILD)/eco3_patch.tcl,\
+	  python3 flow/krill_ofe/eco3_patch.py patch $(ECO2_BUILD)/final.v $(ECO3_BUILD)/synth.v \
+	    $(ECO3_BUILD)/eco1_cones.v $(ECO3_BUILD)/eco1_cones_mapped.v $(ECO3_BUILD)/eco3_patch.tcl,$(ECO3_BUILD))
+	$(call run_stage,eco3,$(ECO2_BUILD)/final.odb $(ECO3_BUILD)/eco3_patch.tcl flow/krill_ofe/eco3.tcl $(ECO_STEPS) \
+	  $(SDC_FILE) $(COMMON),$(ECO3_BUILD)/eco.odb,\
+	  env ECO_SOURCE=$(ECO2_BUILD) ECO_TARGET=$(ECO3_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco3.tcl,$(ECO3_BUILD))
+
+eco3-final: eco3
+	$(call run_stage,eco3_final,$(ECO3_BUILD)/eco.odb $(ECO3)/flow/scripts/final.tcl,$(ECO3_BUILD)/final.odb,\
+	  sh -c 'cd $(ECO3) && $(OPENROAD_RUN) flow/scripts/final.tcl',$(ECO3_BUILD))
+	$(call run_stage,eco3_gds,$(ECO3_BUILD)/final.def flow/scripts/gds.py,$(ECO3_BUILD)/final.gds,\
+	  $(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(ECO3_BUILD),$(ECO3_BUILD))
+
+eco3-views: eco3-final
+	$(call run_stage,eco3_abstract,$(ECO3_BUILD)/final.odb $(ECO3)/flow/scripts/views.tcl,\
+	  $(ECO3_VIEWS)/$(DESIGN)_fast.spef,$(call ECO3_VIEW_RUN,abstract),$(ECO3_BUILD))
+	$(call run_stage,eco3_slow,$(ECO3_VIEWS)/$(DESIGN)_slow.spef $(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_slow.lib,\
+	  $(call ECO3_VIEW_RUN,slow),$(ECO3_BUILD))
+	$(call run_stage,eco3_typ,$(ECO3_VIEWS)/$(DESIGN)_typ.spef $(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_typ.lib,\
+	  $(call ECO3_VIEW_RUN,typ),$(ECO3_BUILD))
+	$(call run_stage,eco3_fast,$(ECO3_VIEWS)/$(DESIGN)_fast.spef $(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_fast.lib,\
+	  $(call ECO3_VIEW_RUN,fast),$(ECO3_BUILD))
+	$(call run_stage,eco3_sdc_func,$(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_func.sdc,$(call ECO3_VIEW_RUN,sdc_func),$(ECO3_BUILD))
+	$(call run_stage,eco3_sdc_mbist,$(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_mbist.sdc,$(call ECO3_VIEW_RUN,sdc_mbist),$(ECO3_BUILD))
+	$(call run_stage,eco3_sdc_shift,$(ECO3_VIEW_DEPS),$(ECO3_VIEWS)/$(DESIGN)_shift.sdc,$(call ECO3_VIEW_RUN,sdc_shift),$(ECO3_BUILD))
+	cp $(ECO3_BUILD)/final.gds $(ECO3_BUILD)/final.v $(ECO3_BUILD)/final_power.v $(ECO3_VIEWS)/
+
+eco3-picture: eco3-final
+	$(call run_stage,eco3_picture,$(ECO3_BUILD)/final.def flow/krill_ofe/eco3_picture.py flow/scripts/picture.py,\
+	  $(ECO3_BUILD)/reports/eco3.png,\
+	  $(PYTHON) flow/krill_ofe/eco3_picture.py $(ECO3_BUILD)/final.def $(ECO3_BUILD)/reports/eco3.png,$(ECO3_BUILD))
+	@mkdir -p runs
+	cp $(ECO3_BUILD)/reports/eco3.png runs/eco3.png
+
 route-picture: final
 	$(call run_stage,route_picture,$(BUILD)/final.def flow/scripts/picture.py,$(BUILD)/reports/route.png,\
 	  $(PYTHON) flow/scripts/picture.py $(BUILD)/final.def $(BUILD)/reports/route.png routed)
@@ -315,14 +393,29 @@ ECO2_CHECKS = CHECK_ODB=$(ECO2_BUILD)/final.odb CHECK_PLACE_ODB=$(ECO2_BUILD)/fi
               POWER_CONFIG=signoff/krill_ofe_eco2_power.toml POWER_NAME=krill_ofe_eco2 \
               MBIST_NETLIST_ARGS="--id 4B4F4602" EXTRA_CHECKS=check-spares
 
-# Release 1.1 is built first. Its views and sign-off then run beside ECO 1's
-# stages, ECO 1's sign-off beside ECO 2's stages, and ECO 2's sign-off last,
-# at SIGNOFF_THREADS each; the ECO stages keep the flow's THREADS.
-SIGNOFF_THREADS ?= 5
+# ECO 3's sign-off takes the sweeps, the specified peak, for its power
+# window. Its own checks judge drop and current at the worse of the sweeps
+# and the warp pass, the MBIST request case on the final netlist, and
+# release 1.4's identity.
+ECO3_WARP   = build/signoff/krill_ofe_eco3_warp
+ECO3_CHECKS = CHECK_ODB=$(ECO3_BUILD)/final.odb CHECK_PLACE_ODB=$(ECO3_BUILD)/final.odb \
+              CHECK_NETLIST=$(ECO3_BUILD)/final.v CHECK_VIEWS=$(ECO3_VIEWS) \
+              SIGNOFF_OUT=build/signoff/krill_ofe_eco3 CHECKS_WORK=build/checks_eco3 \
+              POWER_CONFIG=signoff/krill_ofe_eco3_power.toml POWER_NAME=krill_ofe_eco3 \
+              OTHER_WINDOW=warp OTHER_CHECKS=power,ir OTHER_ARGS="-D from=warp_from_ns -D to=warp_to_ns" \
+              IR_FOLDERS="build/signoff/krill_ofe_eco3/ir $(ECO3_WARP)/ir" \
+              IR_REPORTS="build/signoff/krill_ofe_eco3/report.json $(ECO3_WARP)/report.json" \
+              MBIST_NETLIST_ARGS="--id 4B4F4603 --requests" EXTRA_CHECKS=check-spares
 
-.PHONY: signoff signoff-release signoff-eco1 signoff-eco2
+# Release 1.1 is built first. Its views and sign-off then run beside ECO 1's
+# stages, ECO 1's sign-off beside ECO 2's stages, ECO 2's beside ECO 3's, and
+# ECO 3's sign-off last, at SIGNOFF_THREADS each; the ECO stages keep the
+# flow's THREADS.
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff signoff-release signoff-eco1 signoff-eco2 signoff-eco3
 signoff: final
-	$(MAKE) --no-print-directory -j3 signoff-release signoff-eco1 signoff-eco2
+	$(MAKE) --no-print-directory -j4 signoff-release signoff-eco1 signoff-eco2 signoff-eco3
 
 signoff-release: views
 	@status=0; \
@@ -343,4 +436,11 @@ signoff-eco2: eco2-views
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory $(ECO2_CHECKS) power-windows || status=1; \
 	$(MAKE) --no-print-directory $(ECO2_CHECKS) own-checks || status=1; \
+	exit $$status
+
+signoff-eco3: eco3-views
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco3.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) power-windows || status=1; \
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -286,17 +286,17 @@ The fields are given below.
 
 The macros are tested in four groups, given below with the mask of each group in the fail-bit field (bit i is fail
 bit i, held in TDR bit i + 3). The run lengths are ``clk`` cycles at one operation a cycle, for March C- with a solid
-and a checkerboard background.
+and a checkerboard background, and include the 20 cycles in which the macros are handed to BIST and back.
 
 .. table:: MBIST groups
 
    =====  ======================================  ===========  ==========  ==========================
    Group  Macros                                  Words swept  Fail bits   Run length
    =====  ======================================  ===========  ==========  ==========================
-   0      frame 1, flow banks 0 to 2              512          ``0x00E1``  10,240 cycles (89.0 us)
-   1      coefficient bank 0, flow banks 3 to 5   512          ``0x2700``  10,240 cycles (89.0 us)
-   2      coefficient bank 1, flow banks 6 and 7  512          ``0x5800``  10,240 cycles (89.0 us)
-   3      frame-2 banks 0 to 3                    256          ``0x001E``  5,120 cycles (44.5 us)
+   0      frame 1, flow banks 0 to 2              512          ``0x00E1``  10,260 cycles (89.2 us)
+   1      coefficient bank 0, flow banks 3 to 5   512          ``0x2700``  10,260 cycles (89.2 us)
+   2      coefficient bank 1, flow banks 6 and 7  512          ``0x5800``  10,260 cycles (89.2 us)
+   3      frame-2 banks 0 to 3                    256          ``0x001E``  5,140 cycles (44.7 us)
    =====  ======================================  ===========  ==========  ==========================
 
 The times are the run lengths at 115 MHz.
@@ -318,11 +318,14 @@ following:
 A group passes when done is 1, refused is 0, the tested group is the one requested and no fail bit of its mask is
 set. While the test runs, ``s_tile_tready`` is low and ``STATUS.MBIST`` is 1.
 
-A request made while a beat of a tile pair has been accepted, or while a pair is in process, is refused. No memory is
-touched, ``ERRORS.MBIST_REFUSED`` is set and done is shown at once with refused set and the fail bits clear. A
-changed group while run stays 1 starts nothing. With ``test_mode`` at 1 the memory enables are forced off, so a test
-then reports every macro of its group as failing. A captured done of 1 always comes with the fail bits of the same
-run, so an earlier pass is never shown as the result of a new request.
+A request made while a beat of a tile pair has been accepted, or while a pair is in process, is refused. No memory
+is touched, ``ERRORS.MBIST_REFUSED`` is set and done is shown at once with refused set, the requested group in the
+tested group field and the fail bits clear. A request made while an earlier test still runs, after ``trst_n`` or
+after run was updated to 0, is refused in the same way. The refusal is shown at once, while the earlier test keeps
+the memories until it ends, so ``s_tile_tready`` stays low and ``STATUS.MBIST`` 1 until then. A changed group while
+run stays 1 starts nothing. With ``test_mode`` at 1 the memory enables are forced off, so a test then reports every
+macro of its group as failing. A captured done of 1 always comes with the fail bits of the same run, so an earlier
+pass is never shown as the result of a new request.
 
 6.5 Scan
 --------

@@ -77,10 +77,11 @@ low in the following cases:
   has finished reading them;
 - while a received pair waits for the processing of the previous pair to finish.
 
-The next pair can therefore be received while the current pair runs its last four sweeps and sends its flow.
-``s_tile_tready`` is low for at least one cycle after every beat with tlast. A write that clears ENABLE reaches
-``s_tile_tready`` one cycle after its acknowledge cycle, so a beat offered in the cycle just after the acknowledge can
-still start a pair.
+In every other cycle ``s_tile_tready`` is high, from the cycle after the last of these cases ends. The next pair can
+therefore be received while the current pair runs its last four sweeps and sends its flow. ``s_tile_tready`` is low
+for at least one cycle after every beat with tlast. A write that sets or clears ENABLE reaches ``s_tile_tready`` one
+cycle after its acknowledge cycle, so a beat offered in the cycle just after an acknowledge that clears it can still
+start a pair.
 
 3.3 Framing
 -----------
@@ -100,8 +101,9 @@ reset.
                                               tlast, ``ERRORS.LONG`` set
    =========================================  ==============================================================
 
-A discarded pair produces no flow beats, is not counted in ``TILE_COUNT`` and does not change the parameters in
-force. While a long pair is being discarded ``s_tile_tready`` stays high. A DMA that restarts in mid-pair after a
+``ERRORS.SHORT`` is set at the second rising ``clk`` edge after the edge that takes a short pair's tlast beat, and
+``ERRORS.LONG`` at the second edge after the edge that takes beat 512 of a long pair. A discarded pair produces no
+flow beats, is not counted in ``TILE_COUNT`` and does not change the parameters in force. While a long pair is being discarded ``s_tile_tready`` stays high. A DMA that restarts in mid-pair after a
 core reset is realigned by its next tlast: the rest of the old pair is taken as a short pair and discarded.
 
 4 Flow stream
@@ -146,7 +148,7 @@ The registers are listed below.
    ======  =================  ======  ==========  =========================================================
    Offset  Name               Access  Reset       Fields
    ======  =================  ======  ==========  =========================================================
-   0x00    ``ID``             RO      0x4B4F4602  identity; revision byte [7:0] 0x02 from release 1.2, 0x01 before
+   0x00    ``ID``             RO      0x4B4F4603  identity; revision byte [7:0], 0x03 in release 1.4
    0x04    ``CTRL``           RW      0x0         [0] ENABLE: accept new tile pairs
    0x08    ``ALPHA2``         RW      0x100       [11:0] alpha squared; a write stores max(wdata[11:0], 16)
    0x0C    ``STATUS``         RO      0x0         [0] LOADING, [1] PROCESSING, [2] MBIST, [3] PENDING
@@ -165,7 +167,8 @@ to a read-only register or to an unmapped offset changes nothing but ``ERRORS.AD
 
 STATUS reports LOADING while a pair is partly received or its pyramid is being built, PROCESSING while a pair is in
 its warp passes, sweeps or output, MBIST while memory BIST owns the memories and PENDING while a received pair waits
-for processing.
+for processing. LOADING is also 1 while a long pair is discarded. A pending pair's first warp pass waits until the
+current pair's last flow beat is taken.
 
 PAIR_CYCLES counts from the cycle in which the pair's first beat is accepted to the cycle in which its last flow beat
 is taken, both included, and saturates at 2^32 - 1. Because the next pair is received while the current one is
@@ -173,13 +176,14 @@ processed, PAIR_CYCLES exceeds the interval between pairs in sustained operation
 pyramid counts of the last pair that entered processing. The load runs from the first beat accepted to the last frame
 write, and its field saturates at 0xFFFF. Every phase count includes both its start cycle and its done cycle.
 WARP_CYCLES and SWEEP_CYCLES are 16-bit sums, zero-extended. OUTPUT_CYCLES runs from the output start to the last
-flow beat taken and saturates at 2^32 - 1.
+flow beat taken and saturates at 2^32 - 1. PAIR_CYCLES, WARP_CYCLES, SWEEP_CYCLES, OUTPUT_CYCLES and STALL_CYCLES
+take a pair's values at the ``clk`` edge after the one that takes its last flow beat, and TILE_COUNT one edge later.
 
 STALL_CYCLES (release 1.2) counts the cycles of the same output phase in which ``m_flow_tvalid`` is high and
 ``m_flow_tready`` low, and saturates at 2^32 - 1. It is loaded in the same cycle as OUTPUT_CYCLES, so the two always
 describe the same pair, and it never exceeds OUTPUT_CYCLES - 1,024 while OUTPUT_CYCLES is below 2^32 - 1. Together
 they tell a slow consumer of the flow stream from a slow pair. In release 1.1 offset 0x2C is unmapped, and ID reads
-0x4B4F4601.
+0x4B4F4601. Releases 1.2 and 1.3 read 0x4B4F4602.
 
 5.3 Parameters
 --------------
@@ -218,7 +222,8 @@ must stay low for at least 4 ``clk`` periods. A core reset discards every pair i
 returns every register to its reset value and ends any memory BIST run without a result. While ``rst_n`` is low, and
 until the synchronizer releases, ``s_tile_tready``, ``m_flow_tvalid`` and ``reg_ack`` are low and no transfer is
 accepted. No transfer is accepted at or before the second rising ``clk`` edge after ``rst_n`` rises. A request held
-from the first cycle after ``rst_n`` rises is served once the reset is released.
+from the first cycle after ``rst_n`` rises is acknowledged in the cycle that begins at the third rising ``clk`` edge
+after the rise.
 
 The core reset does not reset the TDR. Its run and group bits keep their values, and the result it shows is cleared
 once it has seen the core's done low (section 7.3). Because the run synchronizer resets to 1, a run bit held at 1
@@ -276,18 +281,24 @@ A test is requested by updating run from 0 to 1 with the group in bits 2:1. The 
 the Specification, section 8. Run must stay 0 for at least 4 ``tck`` periods before it is set to 1, and must stay 1
 while the tester polls for done. A request is accepted only while no beat of a tile pair has been accepted and no
 pair is in process. Otherwise it is refused: no memory is touched, ``ERRORS.MBIST_REFUSED`` is set and done is
-reported at once with refused set and the fail bits clear. A changed group while run stays 1 starts nothing.
+reported at once with refused set, the requested group in the tested group field and the fail bits clear. A request
+made while an earlier test still runs, after ``trst_n`` or after run was updated to 0, is refused in the same way,
+and the earlier test's end then changes neither done nor the result. A changed group while run stays 1 starts
+nothing. The core acts on a request at the third rising ``clk`` edge after the Update-DR edge and lowers
+``s_tile_tready`` one edge later. A first beat accepted before ``s_tile_tready`` falls refuses the request.
 
 An accepted test runs March C- with a solid and a checkerboard background on every macro of the group at one
-operation a cycle. Groups 0 to 2 each hold a 512-word macro and take 10 x 512 x 2 = 10,240 cycles, and group 3 holds
-only 256-word macros and takes 10 x 256 x 2 = 5,120 cycles. While it runs ``s_tile_tready`` is low and
-``STATUS.MBIST`` is 1. A failing macro sets its fail bit. With ``test_mode`` high the memory enables are forced off,
-so a test then reports every macro of its group as failing.
+operation a cycle. Groups 0 to 2 each hold a 512-word macro and take 10 x 512 x 2 = 10,240 operations, and group 3
+holds only 256-word macros and takes 10 x 256 x 2 = 5,120. An accepted test takes its March C- operations and 20
+cycles of hand-over, 10,260 cycles for groups 0 to 2 and 5,140 for group 3. While it runs ``s_tile_tready`` is low
+and ``STATUS.MBIST`` is 1. A failing macro sets its fail bit. With ``test_mode`` high the memory enables are forced
+off, so a test then reports every macro of its group as failing.
 
 7.3 Result
 ----------
 
 The core sets done at the end of the test and clears it whenever the synchronized run bit is 0. The TCK domain
 synchronizes done, copies the fail bits, the tested group and refused on its rising edge, and shows done only once
-that copy is made. The shown done clears when the synchronized done is 0. A captured done of 1 is therefore always
-reported together with the fail bits of the same run.
+that copy is made, at the sixth rising ``tck`` edge after the core sets it. The other captured fields are valid only
+while done is 1. The shown done and the copied fields clear when the synchronized done is 0. A captured done of 1 is
+therefore always reported together with the fail bits of the same run.

@@ -204,18 +204,20 @@ for one tile pair is given below. The fill and drain allowances are ceilings for
    Warp passes, 2 x (128 + 512 + 2,048), with at most 16 fill and drain each         5,472
    Sweeps, 8 x (64 + 256 + 1,024), with at most 12 fill and drain each               11,040
    Output, 1,024 beats, with at most 8 fill                                          1,032
-   Total                                                                             18,468
+   Hand-over between the 33 phases                                                   33
+   Total                                                                             18,501
    ================================================================================  ======
 
 The specification's limit is 19,000 cycles a tile pair with two lanes (13,500 with four, where the sweeps would
-take 5,664 cycles), so the budget leaves 2.8% of margin. The figure ``tile_cycles`` is the largest interval between
+take 5,664 cycles), so the budget leaves 2.6% of margin. A lone pair takes 18,473 cycles from its first beat to its
+last flow beat (load 514, pyramid 407, warp passes 5,472, sweeps 11,016, output 1,031 and hand-over 33). The figure ``tile_cycles`` is the largest interval between
 the last flow beats of successive tile pairs in the sustained workload (at least four tile pairs back to back,
 source always valid, sink always ready), and it is measured against 19,000.
 
 The next pair's load and pyramid overlap the current pair's last four sweeps and its output, because those touch
 only the flow and coefficient banks. Two interlocks make this safe. The load of the next pair starts only after the
 current pair's last warp pass has finished reading the frame banks. The next pair's first warp pass waits until the
-current pair's output has read its last flow word, because it writes the result copy and both coefficient banks.
+current pair's last flow beat is taken, because it writes the result copy and both coefficient banks.
 The pair's parameters are sampled into a pending copy when its first beat is accepted and become active when its
 first warp pass starts, so the current pair's last pixels never use the next pair's alpha squared. With the overlap
 the sustained interval is the warp passes, the sweeps and the output, about 17,544 cycles.
@@ -296,9 +298,13 @@ starts nothing. While MBIST owns the macros, ``s_tile_tready`` is low. The wrapp
 ``A_BIST_MEN`` low in the cycle before and after every change of ``A_BIST_EN``, as the datasheet requires.
 
 The core clears its done flag whenever the synchronized run bit is low, so each run must be requested by a 0 and
-then a 1. The TCK domain copies the fail bits, the tested group and the refusal flag on the rising edge of the
-synchronized done and shows done only once that copy is made. A core reset, a retest with TCK stopped, or a refused
-run therefore never shows an earlier pass as the new result.
+then a 1. A request made while a test runs, after ``trst_n`` or after run was updated to 0, is refused with its own
+group and clear fail bits, and a test whose run bit fell before it ended sets neither done nor the result when it
+ends. The running test's macros and address range follow a group register of its own, loaded only at the start, so
+that a refusal during the test changes the reported group alone. The TCK domain copies the fail bits, the tested
+group and the refusal flag on the rising edge of the synchronized done and shows done only once that copy is made. A
+core reset, a retest with TCK stopped, a request during a test or a refused run therefore never shows an earlier
+pass as the new result.
 
 9 Floorplan
 ===========

@@ -251,6 +251,24 @@ def read_currents(path):
     return rows
 
 
+# Each segment and via at the largest current of the load windows. The
+# solutions share the grid and list it in the same order, so row i of every
+# window must join the same two nodes, or the windows are of different
+# databases.
+def worst_currents(paths):
+    worst = read_currents(paths[0])
+    for path in paths[1:]:
+        rows = read_currents(path)
+        if len(rows) != len(worst):
+            fail(f"{path}: {len(rows)} segments against {len(worst)} in {paths[0]}")
+        for index, (row, kept) in enumerate(zip(rows, worst)):
+            if row[:6] != kept[:6]:
+                fail(f"{path} row {index + 2}: segment {row[:6]} where {paths[0]} has {kept[:6]}")
+            if abs(row[6]) > abs(kept[6]):
+                worst[index] = row
+    return worst
+
+
 def judge_net(net, rows, geometry, limits):
     worst = {}
     macro_rows = 0
@@ -405,7 +423,8 @@ def mbist_report(functional_paths, mbist_paths, geometry):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default="build/krill_ofe/final.odb")
-    parser.add_argument("--ir", default="build/signoff/krill_ofe/ir", help="sign-off ir folder with NET.current.csv")
+    parser.add_argument("--ir", nargs="+", default=["build/signoff/krill_ofe/ir"],
+                        help="ir folders with NET.current.csv, one for each load window")
     parser.add_argument("--power", nargs="+", default=["build/signoff/krill_ofe/power/instances.tsv"],
                         help="instance power of each functional window")
     parser.add_argument("--mbist-power", nargs="*", default=[], help="instance power of each MBIST group's window")
@@ -414,13 +433,14 @@ def main():
     options = parser.parse_args()
 
     odb = Path(options.odb)
-    folder = Path(options.ir)
+    folders = [Path(path) for path in options.ir]
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     if not odb.is_file():
         fail(f"database {odb} not found")
-    if not folder.is_dir():
-        fail(f"ir folder {folder} not found; run signoff's ir check first")
+    for folder in folders:
+        if not folder.is_dir():
+            fail(f"ir folder {folder} not found; run signoff's ir check first")
     limits = current_limits(Path(options.lef))
 
     geometry_file = work / "supply_geometry.txt"
@@ -441,15 +461,18 @@ def main():
         fail(f"{odb} has no supply net")
 
     print(f"Supply current at {LOAD_SCALE} times the peak against {LIMIT_SHARE:.0%} of the DC limit")
+    print(f"  each segment and via at the larger current of: {', '.join(str(folder) for folder in folders)}")
     print(f"  {'net':<6} {'layer':<10} {'ratio':>7}  worst")
     for net in sorted(geometry.nets):
-        path = folder / f"{net}.current.csv"
-        if not path.is_file():
-            problems.append(f"{net}: {path} not found")
+        paths = [folder / f"{net}.current.csv" for folder in folders]
+        missing = [path for path in paths if not path.is_file()]
+        if missing:
+            problems.append(f"{net}: {missing[0]} not found")
             continue
-        if path.stat().st_mtime < odb.stat().st_mtime:
-            problems.append(f"{net}: {path} is older than {odb}")
-        worst, macro_rows, cell_rows = judge_net(net, read_currents(path), geometry, limits)
+        for path in paths:
+            if path.stat().st_mtime < odb.stat().st_mtime:
+                problems.append(f"{net}: {path} is older than {odb}")
+        worst, macro_rows, cell_rows = judge_net(net, worst_currents(paths), geometry, limits)
         if not worst:
             problems.append(f"{net}: no segment was judged")
         for layer in [name for name, _ in geometry.layers if name in worst]:

@@ -14,14 +14,8 @@ LOAD_SCALE = 1.25
 TARGET_PCT = 2.0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--report", default="build/signoff/krill_ofe/report.json")
-    parser.add_argument("--odb", default="build/krill_ofe/final.odb")
-    options = parser.parse_args()
-
-    problems = []
-    report_path = Path(options.report)
+# Drop of each rail in one report, as (share %, mV, worst instance)
+def read_drops(report_path, odb, problems):
     if not report_path.is_file():
         print(f"FAIL: {report_path} not found; run signoff with the ir check first")
         sys.exit(1)
@@ -30,16 +24,9 @@ def main():
     except json.JSONDecodeError as error:
         print(f"FAIL: {report_path} is not JSON: {error}")
         sys.exit(1)
-    odb = Path(options.odb)
     if odb.is_file() and odb.stat().st_mtime > report_path.stat().st_mtime:
         problems.append(f"{report_path} is older than {odb}")
 
-    # ------------------------------------------------------------------------
-    # Drop by rail
-    # ------------------------------------------------------------------------
-
-    # The sign-off power is the workload's peak window, and static drop scales
-    # with the load current.
     check = report.get("checks", {}).get("ir")
     if check is None:
         print(f"FAIL: {report_path} holds no ir check")
@@ -50,7 +37,7 @@ def main():
             continue
         rail = item["name"][len("drop/"):]
         if item.get("status") == "error":
-            problems.append(f"{rail}: the ir check could not measure it ({item.get('text', '')})")
+            problems.append(f"{rail}: the ir check of {report_path} could not measure it ({item.get('text', '')})")
             continue
         match = re.match(r"([-+\d.eE]+) % \(at most [-+\d.eE]+\), ([-+\d.eE]+) mV at (.*)$", item.get("text", ""))
         if not match:
@@ -64,20 +51,42 @@ def main():
     if not isinstance(figure, (int, float)):
         problems.append(f"{report_path} has no figure ir_drop_pct")
     elif rails and abs(figure - max(share for share, _, _ in rails.values())) > 1e-3 * max(abs(figure), 1e-3):
-        problems.append(f"ir_drop_pct {figure:.5g} is not the largest rail's drop")
+        problems.append(f"ir_drop_pct {figure:.5g} of {report_path} is not the largest rail's drop")
+    return rails, check.get("notes", [])
 
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", nargs="+", default=["build/signoff/krill_ofe/report.json"],
+                        help="report.json of each load window's ir check")
+    parser.add_argument("--odb", default="build/krill_ofe/final.odb")
+    options = parser.parse_args()
+
+    # The sign-off power is the workload's peak window, and static drop scales
+    # with the load current. Each rail is judged at its worst window.
+    problems = []
+    odb = Path(options.odb)
     print(f"Static IR drop at {LOAD_SCALE} times the peak against {TARGET_PCT}% of the supply")
     print(f"  {'rail':<6} {'peak %':>8} {'peak mV':>8} {'scaled %':>9} {'scaled mV':>10}  worst instance")
-    for rail, (share, millivolts, where) in sorted(rails.items()):
-        scaled = share * LOAD_SCALE
-        print(f"  {rail:<6} {share:8.3f} {millivolts:8.2f} {scaled:9.3f} {millivolts * LOAD_SCALE:10.2f}  {where}")
-        if scaled > TARGET_PCT:
-            problems.append(f"{rail}: {scaled:.3f}% at {LOAD_SCALE} times peak, over {TARGET_PCT}%")
-    if isinstance(figure, (int, float)):
-        print(f"  {'total':<6} {figure:8.3f} {'':>8} {figure * LOAD_SCALE:9.3f}")
-
-    for note in check.get("notes", []):
-        print(f"  note: {note}")
+    worst = {}
+    first_rails = None
+    for report_path in map(Path, options.report):
+        rails, notes = read_drops(report_path, odb, problems)
+        if first_rails is None:
+            first_rails = sorted(rails)
+        elif sorted(rails) != first_rails:
+            problems.append(f"{report_path} holds rails {', '.join(sorted(rails))}, not {', '.join(first_rails)}")
+        print(f"  {report_path}")
+        for rail, (share, millivolts, where) in sorted(rails.items()):
+            scaled = share * LOAD_SCALE
+            print(f"  {rail:<6} {share:8.3f} {millivolts:8.2f} {scaled:9.3f} {millivolts * LOAD_SCALE:10.2f}  {where}")
+            if rail not in worst or share > worst[rail]:
+                worst[rail] = share
+        for note in notes:
+            print(f"  note: {note}")
+    for rail, share in sorted(worst.items()):
+        if share * LOAD_SCALE > TARGET_PCT:
+            problems.append(f"{rail}: {share * LOAD_SCALE:.3f}% at {LOAD_SCALE} times peak, over {TARGET_PCT}%")
     print()
     for problem in problems:
         print(f"FAIL: {problem}")

@@ -27,6 +27,13 @@ MARCH_OPERATIONS = 10
 BACKGROUNDS = 2
 OVERHEAD_CYCLES = 32
 
+# request during a test (--requests)
+EARLIER_GROUP = 3
+REQUESTED_GROUP = 1
+REFUSAL_POLLS = 2
+POLLS_AFTER_END = 4
+REFUSED_ERROR = 0x4
+
 
 def fail(message):
     print(f"FAIL: {message}")
@@ -365,9 +372,11 @@ NOISE = BUS_NOTICE + [r".*: \$finish called at \d+ \(\d+\w+\)"]
 IDENTITY = "4B4F4601"
 
 
-def simulate(label, netlist, library, sdf, work, timeout):
+def simulate(label, netlist, library, sdf, work, timeout, requests):
     binary = work / f"{label}.vvp"
     command = ["iverilog", "-g2012", "-s", "mbist_netlist_tb", "-o", str(binary), f"-DID_EXPECTED=32'h{IDENTITY}"]
+    if requests:
+        command += ["-DREQUESTS"]
     if sdf is None:
         command += ["-DFUNCTIONAL"]
     else:
@@ -395,11 +404,17 @@ def simulate(label, netlist, library, sdf, work, timeout):
 
 GROUP_LINE = re.compile(r"GROUP (\d) done ([01xz]) refused ([01xz]) tested (\d+|x|z) fail ([01xz]{15}) "
                         r"cycles (\d+) stretches (\d+) polls (\d+)")
+REFUSAL_LINE = re.compile(r"REFUSAL earlier (\d) requested (\d) done ([01xz]) refused ([01xz]) tested (\d+|x|z) "
+                          r"fail ([01xz]{15}) polls (\d+) running ([01xz])")
+AFTER_END_LINE = re.compile(r"AFTER_END changed (\d+) polls (\d+) cycles (\d+) stretches (\d+) "
+                            r"errors ([0-9a-fA-FxXzZ]{8})")
 
 
-def judge(label, lines, names):
+def judge(label, lines, names, requests):
     problems = []
     groups = {}
+    refusal = None
+    after_end = None
     verdict = None
     bench_failures = []
     finished = False
@@ -408,6 +423,12 @@ def judge(label, lines, names):
         match = GROUP_LINE.fullmatch(line)
         if match:
             groups[int(match[1])] = match
+            print(f"  {label}: {line}")
+        elif requests and REFUSAL_LINE.fullmatch(line):
+            refusal = REFUSAL_LINE.fullmatch(line)
+            print(f"  {label}: {line}")
+        elif requests and AFTER_END_LINE.fullmatch(line):
+            after_end = AFTER_END_LINE.fullmatch(line)
             print(f"  {label}: {line}")
         elif line.startswith("SDF ERROR") or line.startswith("ERROR: NULL handle"):
             sdf_errors.append(line)
@@ -468,10 +489,54 @@ def judge(label, lines, names):
                 outside = "" if GROUP_MACROS[group] >> index & 1 else ", outside the group"
                 problems.append(f"{label}: group {group}: fail bit {index} is {value}, "
                                 f"{macro_name(index)}{outside}")
+    if requests:
+        problems += judge_requests(label, refusal, after_end)
     if verdict == "PASS" and problems:
         problems.append(f"{label}: the testbench passed what this check fails")
     if verdict == "FAIL" and not problems:
         problems.append(f"{label}: testbench: {bench_failures[0]}")
+    return problems
+
+
+# Group 3 runs, run falls and group 1 is requested. The request must be
+# refused with group 1 and clear fail bits by the second poll, while group 3
+# runs, and group 3 must then end in one stretch of its own length with the
+# TDR unchanged and no other test started.
+def judge_requests(label, refusal, after_end):
+    problems = []
+    if refusal is None or after_end is None:
+        return [f"{label}: no result for the request during a test"]
+    earlier, requested = int(refusal[1]), int(refusal[2])
+    done, refused, tested, bits = refusal[3], refusal[4], refusal[5], refusal[6]
+    polls, running = int(refusal[7]), refusal[8]
+    what = f"{label}: group {requested} requested during group {earlier}"
+    if (earlier, requested) != (EARLIER_GROUP, REQUESTED_GROUP):
+        problems.append(f"{what}: groups {EARLIER_GROUP} and {REQUESTED_GROUP} expected")
+    if done != "1" or polls > REFUSAL_POLLS:
+        problems.append(f"{what}: done {done} after {polls} polls, expected 1 by poll {REFUSAL_POLLS}")
+    if refused != "1":
+        problems.append(f"{what}: refused is {refused}")
+    if tested != str(requested):
+        problems.append(f"{what}: TDR shows group {tested}")
+    for index in range(15):
+        value = bits[14 - index]
+        if value != "0":
+            problems.append(f"{what}: fail bit {index} is {value}, {macro_name(index)}")
+    if running != "1":
+        problems.append(f"{what}: group {earlier} had ended when the refusal was read")
+    changed, polls_after, cycles, stretches = (int(value) for value in after_end.groups()[:4])
+    errors = after_end[5]
+    lowest = MARCH_OPERATIONS * GROUP_WORDS[earlier] * BACKGROUNDS
+    highest = lowest + OVERHEAD_CYCLES
+    if changed != 0:
+        problems.append(f"{what}: {changed} later polls differ from the refusal")
+    if polls_after < POLLS_AFTER_END:
+        problems.append(f"{what}: {polls_after} polls after group {earlier} ended, {POLLS_AFTER_END} expected")
+    if stretches != 1 or not lowest <= cycles <= highest:
+        problems.append(f"{what}: ready low {cycles} cycles in {stretches} stretches, expected one of {lowest} "
+                        f"to {highest}")
+    if not re.fullmatch(r"[0-9a-fA-F]{8}", errors) or int(errors, 16) != REFUSED_ERROR:
+        problems.append(f"{what}: ERRORS reads {errors}, expected {REFUSED_ERROR:08X}")
     return problems
 
 
@@ -494,6 +559,8 @@ def main():
     parser.add_argument("--work", default="/var/cache/krill-ofe/work/checks/mbist_netlist")
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--id", default="4B4F4601", help="ID register value of the release under test, in hex")
+    parser.add_argument("--requests", action="store_true",
+                        help="also a request during a running test, refused (release 1.4 on)")
     options = parser.parse_args()
     global IDENTITY
     IDENTITY = f"{int(options.id, 16):08X}"
@@ -527,15 +594,19 @@ def main():
         print(f"Memory BIST of {netlist}, {label}: {timing}")
         netlist_copy, names, removed = plain_netlist(netlist, work)
         sdf_copy = None if sdf is None else plain_sdf(sdf, names, removed, work)
-        lines, seconds = simulate(label, netlist_copy, library, sdf_copy, work, options.timeout)
+        lines, seconds = simulate(label, netlist_copy, library, sdf_copy, work, options.timeout, options.requests)
         print(f"  {label}: simulated in {seconds:.0f} s")
-        problems += judge(label, lines, names)
+        problems += judge(label, lines, names, options.requests)
 
     for problem in problems:
         print(f"FAIL: {problem}")
     if problems:
         sys.exit(1)
-    print(f"PASS: memory BIST of groups 0 to 3 passes on {netlist} ({', '.join(label for label, _, _ in runs)})")
+    refusal = ""
+    if options.requests:
+        refusal = f", and a request of group {REQUESTED_GROUP} during group {EARLIER_GROUP} is refused"
+    print(f"PASS: memory BIST of groups 0 to 3 passes on {netlist}{refusal} "
+          f"({', '.join(label for label, _, _ in runs)})")
 
 
 if __name__ == "__main__":

@@ -13,7 +13,15 @@ CHECK_VIEWS     ?= build/krill_ofe/views
 SIGNOFF_OUT     ?= build/signoff/krill_ofe
 POWER_CONFIG    ?= signoff/krill_ofe_power.toml
 POWER_NAME      ?= krill_ofe
-FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/$(POWER_NAME)_sweeps/power/instances.tsv
+# The functional window besides sign-off's: the sweeps where sign-off took
+# the warp pass (releases 1.1 to 1.3), the warp pass where it took the
+# sweeps, solved for drop and current too (release 1.4).
+OTHER_WINDOW    ?= sweeps
+OTHER_ARGS      ?=
+OTHER_CHECKS    ?= power
+FUNC_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv build/signoff/$(POWER_NAME)_$(OTHER_WINDOW)/power/instances.tsv
+IR_FOLDERS      ?= $(SIGNOFF_OUT)/ir
+IR_REPORTS      ?= $(SIGNOFF_OUT)/report.json
 MBIST_POWER     ?= $(foreach group,0 1 2 3,build/signoff/$(POWER_NAME)_mbist$(group)/power/instances.tsv)
 ECO1_COPY       ?= build/eco1
 
@@ -59,11 +67,11 @@ check-insertion:
 	  $(CHECKS_OPENROAD) scripts/check_insertion.tcl
 
 check-em:
-	$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(SIGNOFF_OUT)/ir \
+	$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(IR_FOLDERS) \
 	  --power $(FUNC_POWER) --mbist-power $(MBIST_POWER) --work $(CHECKS_WORK)/em
 
 check-ir:
-	$(CHECKS_PYTHON) scripts/check_ir.py --report $(SIGNOFF_OUT)/report.json --odb $(CHECK_ODB)
+	$(CHECKS_PYTHON) scripts/check_ir.py --report $(IR_REPORTS) --odb $(CHECK_ODB)
 
 check-scan-shift:
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/scan_shift
@@ -71,10 +79,10 @@ check-scan-shift:
 check-four-state:
 	$(CHECKS_PYTHON) scripts/check_four_state.py --root . --netlist $(CHECK_NETLIST) --work $(CHECKS_WORK)/four_state
 
-# Power of the final database in the sweep window and in each MBIST group's
-# window, for the supply checks
+# Power of the final database in the other functional window and in each
+# MBIST group's window, for the supply checks
 power-windows:
-	signoff run $(POWER_CONFIG) --only power -D window=sweeps
+	signoff run $(POWER_CONFIG) --only $(OTHER_CHECKS) -D window=$(OTHER_WINDOW) $(OTHER_ARGS)
 	$(foreach group,0 1 2 3,signoff run $(POWER_CONFIG) --only power -D window=mbist$(group) \
 	  -D mode=mbist -D workload=test=mbist -D from=mbist$(group)_from_ns -D to=mbist$(group)_to_ns &&) true
 
@@ -135,14 +143,23 @@ check-insertion-fault:
 	  INSERTION_SDC=$(FAULT_WORK)/insertion/sdc/krill_ofe_%s.sdc INSERTION_WORK=$(FAULT_WORK)/insertion/slew \
 	  INSERTION_MODES=func $(CHECKS_OPENROAD) scripts/check_insertion.tcl,$(FAULT_WORK)/insertion/slew.log,over the clock-path slew limit)
 
+# The hot via is judged alone and then as the second window beside sign-off's
+# own, and a second window one segment short must fail.
 check-em-fault:
 	$(CHECKS_PYTHON) tests/faults/em_hot_via.py $(SIGNOFF_OUT)/ir $(FAULT_WORK)/em/ir
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(FAULT_WORK)/em/ir \
 	  --work $(FAULT_WORK)/em/work,$(FAULT_WORK)/em/check.log,FAIL: VDD (Via|TopVia).* of the derated limit)
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(SIGNOFF_OUT)/ir $(FAULT_WORK)/em/ir \
+	  --work $(FAULT_WORK)/em/work_second,$(FAULT_WORK)/em/second.log,FAIL: VDD (Via|TopVia).* of the derated limit)
+	$(CHECKS_PYTHON) tests/faults/em_short_window.py $(SIGNOFF_OUT)/ir $(FAULT_WORK)/em/short
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_em.py --odb $(CHECK_ODB) --ir $(SIGNOFF_OUT)/ir $(FAULT_WORK)/em/short \
+	  --work $(FAULT_WORK)/em/work_short,$(FAULT_WORK)/em/short.log,FAIL: .*VDD.current.csv: [0-9]+ segments against)
 
 check-ir-fault:
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_ir.py --report tests/faults/ir_over_target.json \
 	  --odb none,$(FAULT_WORK)/ir/check.log,FAIL: VDD: .* over 2.0%)
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/check_ir.py --report tests/faults/ir_over_target.json \
+	  tests/faults/ir_missing_rail.json --odb none,$(FAULT_WORK)/ir/rails.log,FAIL: .*ir_missing_rail.json holds rails VDD, not VDD, VSS)
 
 check-scan-shift-fault:
 	@mkdir -p $(FAULT_WORK)/scan_shift

@@ -309,6 +309,104 @@ module mbist_netlist_tb;
     end
   endtask
 
+`ifdef REQUESTS
+  // --------------------------------------------------------------------------
+  // Request during a test
+  // --------------------------------------------------------------------------
+
+  localparam int          EARLIER_GROUP       = 3;
+  localparam int          REQUESTED_GROUP     = 1;
+  localparam int          EARLIER_CYCLES      = 1500;
+  localparam int          POLLS_AFTER_END     = 4;
+  localparam logic [31:0] ERROR_MBIST_REFUSED = 32'h4;
+
+  // A refusal from idle shows its done by the second poll after the update,
+  // so a refusal during a test must too.
+  localparam int          REFUSAL_POLLS       = 2;
+
+  // Group 3 starts from idle, run falls 1,500 cycles into it, and group 1 is
+  // requested. The request must be refused with group 1 and clear fail bits
+  // while group 3 still runs, and the TDR must show the same refusal in every
+  // poll up to four after group 3 ends.
+  task automatic request_during_test();
+    logic [19:0] status;
+    logic [19:0] refusal;
+    real         started;
+    real         limit_ns;
+    int          polls;
+    int          changed;
+    int          polls_after_end;
+    bit          running;
+    logic [31:0] errors;
+
+    tdr_set(1'b0, EARLIER_GROUP);
+    repeat (5) @(negedge tck);
+    @(posedge clk);
+    if (s_tile_tready !== 1'b1)
+      fail("request during a test: s_tile_tready low before the earlier request");
+    low_cycles    = 0;
+    low_stretches = 0;
+    ready_before  = 1'b1;
+    timing        = 1'b1;
+    started       = $realtime;
+    $display("REQUEST group %0d at %0.3f us", EARLIER_GROUP, started / 1000.0);
+    tdr_set(1'b1, EARLIER_GROUP);
+    while (low_cycles < EARLIER_CYCLES && $realtime - started < 2.0 * EARLIER_CYCLES * CLK_PERIOD)
+      @(posedge clk);
+
+    // run 0, then the request of another group
+    tdr_set(1'b0, REQUESTED_GROUP);
+    repeat (5) @(negedge tck);
+    $display("REQUEST group %0d at %0.3f us", REQUESTED_GROUP, $realtime / 1000.0);
+    tdr_set(1'b1, REQUESTED_GROUP);
+    polls = 0;
+    do begin
+      tdr_read(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < REFUSAL_POLLS);
+    running = s_tile_tready === 1'b0;
+    refusal = status;
+
+    // polls through the end of the earlier test
+    limit_ns        = (march_cycles(EARLIER_GROUP) + march_cycles(EARLIER_GROUP) / 4) * CLK_PERIOD;
+    changed         = 0;
+    polls_after_end = 0;
+    while (polls_after_end < POLLS_AFTER_END && $realtime - started < limit_ns + 40 * TCK_PERIOD) begin
+      tdr_read(status);
+      if (status !== refusal)
+        changed++;
+      if (low_stretches > 0 && s_tile_tready === 1'b1)
+        polls_after_end++;
+    end
+    timing = 1'b0;
+    reg_access(1'b0, ADDR_ERRORS, 32'h0, errors);
+
+    $display("REFUSAL earlier %0d requested %0d done %b refused %b tested %0d fail %015b polls %0d running %b",
+             EARLIER_GROUP, REQUESTED_GROUP, refusal[0], refusal[18], refusal[2:1], refusal[17:3], polls,
+             running);
+    $display("AFTER_END changed %0d polls %0d cycles %0d stretches %0d errors %08h", changed, polls_after_end,
+             low_cycles, low_stretches, errors);
+    if (refusal[0] !== 1'b1 || refusal[18] !== 1'b1 || refusal[2:1] !== 2'(REQUESTED_GROUP)
+        || refusal[17:3] !== 15'd0 || refusal[19] !== 1'b0)
+      fail($sformatf("request during a test: TDR shows done %b refused %b tested %0d fail %015b after %0d polls",
+                     refusal[0], refusal[18], refusal[2:1], refusal[17:3], polls));
+    if (!running)
+      fail("request during a test: the earlier test ended before the refusal was read");
+    if (changed != 0)
+      fail($sformatf("request during a test: %0d polls differ from the refusal", changed));
+    if (polls_after_end < POLLS_AFTER_END)
+      fail($sformatf("request during a test: the earlier test did not end within %0.1f us", limit_ns / 1000.0));
+    if (low_stretches != 1 || low_cycles < march_cycles(EARLIER_GROUP)
+        || low_cycles > march_cycles(EARLIER_GROUP) + OVERHEAD_CYCLES)
+      fail($sformatf("request during a test: ready low %0d cycles in %0d stretches, expected one of %0d to %0d",
+                     low_cycles, low_stretches, march_cycles(EARLIER_GROUP),
+                     march_cycles(EARLIER_GROUP) + OVERHEAD_CYCLES));
+    if (errors !== ERROR_MBIST_REFUSED)
+      fail($sformatf("request during a test: ERRORS reads %08h, expected %08h", errors, ERROR_MBIST_REFUSED));
+    tdr_set(1'b0, 0);
+  endtask
+`endif
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -340,6 +438,9 @@ module mbist_netlist_tb;
     reg_access(1'b0, ADDR_ERRORS, 32'h0, data);
     if (data !== 32'h0)
       fail($sformatf("ERRORS reads %08h after the groups, expected 0", data));
+`ifdef REQUESTS
+    request_during_test();
+`endif
 
     foreach (problems[i]) begin
       $display("FAIL: %s", problems[i]);
@@ -352,9 +453,13 @@ module mbist_netlist_tb;
     $finish;
   end
 
-  // time-out, half as much again as the four runs and their polls
+  // time-out, half as much again as the runs and their polls
   initial begin
+`ifdef REQUESTS
+    #(1.5 * ((3 * march_cycles(0) + 2 * march_cycles(3)) * CLK_PERIOD + 600 * TCK_PERIOD));
+`else
     #(1.5 * ((3 * march_cycles(0) + march_cycles(3)) * CLK_PERIOD + 400 * TCK_PERIOD));
+`endif
     $display("TIMEOUT at %0.1f ns", $realtime);
     $finish;
   end

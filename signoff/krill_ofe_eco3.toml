@@ -1,0 +1,214 @@
+# ============================================================================
+# krill_ofe_eco3.toml
+# Sign-off configuration of ECO 3 (release 1.4) on the flat block
+# ============================================================================
+
+# The same limits and feed points as release 1.3. The design description,
+# RTL and bench are ECO 3's patched copy's, so that equiv, rtl, bench,
+# coverage and mutants judge the changed design.
+
+include  = ["signoff/krill_ofe.limits.toml", "signoff/krill_ofe_feeds.toml"]
+design   = "build/eco3/design.json"
+patience = 2
+
+[files]
+synth = "build/eco3/build/krill_ofe/synth.v"
+odb   = "build/eco3/build/krill_ofe/final.odb"
+gds   = "build/eco3/build/krill_ofe/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/krill_ofe_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/krill_ofe_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/krill_ofe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets outside the specification's
+# ----------------------------------------------------------------------------
+
+# The specification budgets the streams and the register port in func and
+# mbist only. In shift they keep the same budgets against the 40 ns clock.
+[[timing.port]]
+name      = "s_tile_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "m_flow_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# The scan ports get 10 ns each way against the 25 MHz shift clock, and the
+# register port's 4.3 ns in the modes where the chains hold still.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Frozen
+# ----------------------------------------------------------------------------
+
+# The ECO starts from release 1.3's final database as make rebuilds it. Its
+# new cells go in free sites with every start cell in place, and fill is
+# not counted as a cell, so nothing is excepted.
+[frozen]
+start  = "build/eco2/build/krill_ofe/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the block's ports, pin shapes and order, outline and every placed cell of release 1.3 stay as released"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# Ceilings derived in the ECO 3 specification, section 6.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizer, and the tester releases rst_n with the shift clock low"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n resets the TCK domain directly, as IEEE 1149.1 TRST does, and is released while tap_sel is low, so every TDR flop but the done synchronizer's first stage reloads its reset value"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tdr.run$*"]
+reason = "the MBIST run bit enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tdr.group*"]
+reason = "the group select is held by the tester and used only on the rising edge of the synchronized run bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_memories.u_mbist.done$*"]
+reason = "the MBIST done flag enters the TCK domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_memories.u_mbist.fail*", "u_memories.u_mbist.tested_group*",
+          "u_memories.u_mbist.refused$*"]
+reason = "the result is held from the start, refusal or end of a test that sets done until the next start or refusal, and copied on the rising edge of the synchronized done"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address, the registers lie at multiples of 4 and bits 1 and 0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 11 (ALPHA2 [11:0]), and bits 31 to 12 of a write are dropped"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The window is the peak load that the requirements name, the sustained
+# workload's finest-level sweeps: the last four sweeps of the finest level,
+# as the testbench prints them. The supply checks judge the warp pass too.
+# The feed points are in krill_ofe_feeds.toml.
+[power]
+mode        = "func"
+workload    = "test=workload"
+from_ns     = "peak_from_ns"
+to_ns       = "peak_to_ns"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The patch damages the checkout's RTL; the copy is made again from it.
+[[fault]]
+patch = "tests/faults/stuck_bit.patch"
+build = "make eco3-src"
+fails = "bench:run/test=mbist"

@@ -16,6 +16,10 @@ placement of run 24 is in `runs/place.png`.
 
 ## Status
 
+**Release 1.4** (ECO 3: MBIST requests during a test refused, `ID` 0x4B4F4603, supply checks at the sweeps) is
+being built and is **not signed off**; its sources are `eco/eco3/`, `flow/krill_ofe/eco3*` and
+`signoff/krill_ofe_eco3*.toml` (doc/eco3.rst).
+
 **Release 1.1** (commit 9feec41, run 30) and **release 1.2** (commit 647f2dc) are **signed off**, and **release 1.3**
 (commit 6a9f585) is **signed off**: its release run (run 47) and one `make signoff` from an empty build folder (run
 48) ended SIGNOFF PASS. Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `STALL_CYCLES` at
