@@ -125,6 +125,7 @@ ECO1_VIEWS    := $(ECO1_BUILD)/views
 ECO1_VIEW_DEPS = $(ECO1_BUILD)/final.odb $(ECO1)/flow/scripts/views.tcl $(wildcard constraints/*.sdc)
 ECO1_VIEW_RUN  = sh -c 'cd $(ECO1) && env VIEW=$(1) $(OPENROAD_RUN) flow/scripts/views.tcl'
 ECO_STEPS     := flow/krill_ofe/eco_steps.tcl flow/krill_ofe/eco_opens.py
+ECO_PATCH     := flow/krill_ofe/eco_patch.tcl
 
 .PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture
 
@@ -161,7 +162,7 @@ eco1: final eco1-synth
 	  $(ECO1_BUILD)/eco1_patch.tcl,python3 flow/krill_ofe/eco1_patch.py patch $(BUILD)/synth.v $(ECO1_BUILD)/synth.v \
 	    $(ECO1_BUILD)/eco1_cones_mapped.v $(ECO1_BUILD)/read_correction.v $(ECO1_BUILD)/eco1_changed.txt \
 	    $(ECO1_BUILD)/eco1_patch.tcl,$(ECO1_BUILD))
-	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl $(ECO_STEPS) \
+	$(call run_stage,eco1,$(BUILD)/final.odb $(ECO1_BUILD)/eco1_patch.tcl flow/krill_ofe/eco1.tcl $(ECO_STEPS) $(ECO_PATCH) \
 	  $(SDC_FILE) $(COMMON),\
 	  $(ECO1_BUILD)/route.odb,env ECO_SOURCE=$(BUILD) ECO_TARGET=$(ECO1_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco1.tcl,$(ECO1_BUILD))
 	$(call run_stage,eco1_rounds,$(ECO1_BUILD)/route.odb $(ECO1)/flow/scripts/eco.tcl,$(ECO1_BUILD)/eco.odb,\
@@ -298,7 +299,7 @@ eco3: eco2-final eco1-src eco3-synth
 	  flow/krill_ofe/eco3_patch.py,$(ECO3_BUILD)/eco3_patch.tcl,\
 	  python3 flow/krill_ofe/eco3_patch.py patch $(ECO2_BUILD)/final.v $(ECO3_BUILD)/synth.v \
 	    $(ECO3_BUILD)/eco1_cones.v $(ECO3_BUILD)/eco1_cones_mapped.v $(ECO3_BUILD)/eco3_patch.tcl,$(ECO3_BUILD))
-	$(call run_stage,eco3,$(ECO2_BUILD)/final.odb $(ECO3_BUILD)/eco3_patch.tcl flow/krill_ofe/eco3.tcl $(ECO_STEPS) \
+	$(call run_stage,eco3,$(ECO2_BUILD)/final.odb $(ECO3_BUILD)/eco3_patch.tcl flow/krill_ofe/eco3.tcl $(ECO_STEPS) $(ECO_PATCH) \
 	  $(SDC_FILE) $(COMMON),$(ECO3_BUILD)/eco.odb,\
 	  env ECO_SOURCE=$(ECO2_BUILD) ECO_TARGET=$(ECO3_BUILD) $(OPENROAD_RUN) flow/krill_ofe/eco3.tcl,$(ECO3_BUILD))
 

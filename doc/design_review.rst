@@ -294,7 +294,8 @@ as the failing cases. The findings are listed below with the fix and its cover.
        (ODB-0370), so a fix that cuts a spare's tie stops.
      - moderate
      - The fix script first clears ``dont_touch`` on the spares that it rewires (ECO 2 Specification, section 5).
-     - open: first exercised by the metal-only ECO that uses the spares
+     - ``make eco3``: the ECO lifts every hold, moves ``eco1_correction_62/A`` to the spare tie ``spare_0_low_0``
+       and puts the holds back
    * - S5
      - The plan quoted 0.226 ns and 0.46 ns of read-path slack from an own timing run; sign-off gave 0.15 ns at
        ``reg_rdata[7]`` in run 35, and the two-stage change would not fit there.
@@ -324,3 +325,104 @@ as the failing cases. The findings are listed below with the fix and its cover.
      - moderate
      - Release 1.2's ECO stage was run again with the shared steps and compared.
      - run 41: ``route.odb`` byte for byte equal to run 37's
+
+5 Release 1.4 findings
+======================
+
+Three faults of release 1.3 were found after its sign-off, and ECO 3 mends them. The findings are listed below with
+the fix and its cover.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Group 3 runs from idle. About 1,500 cycles in, ``trst_n`` is low for one ``tck`` period, or the tester
+       updates run 0, and then requests group G with run 0 and run 1. ``ERRORS.MBIST_REFUSED`` is set, but the TDR
+       shows done 0 until group 3 ends and then done 1, refused 0, group 3 and group 3's fail bits, and no test of G
+       runs. The controller refused a rising run only while idle.
+     - serious
+     - Every rising run that starts no test is refused with its own group and clear fail bits. A test whose run bit
+       fell before or as it ended sets neither done nor the result, and the running test's macros and addresses
+       follow a group register loaded only at the start (ECO 3 Specification, section 2).
+     - bench test ``mbist_requests`` (four cases), which fails on release 1.3's RTL and passes on release 1.4's;
+       ``make check-mbist-netlist`` with ``--requests`` on the final netlist
+   * - M2
+     - Sign-off's IR check and the own EM check were solved in the finest level's warp pass, chosen as the larger of
+       two windows by total power, while the requirements name the finest-level sweeps as the peak load. Static drop
+       and current density are local: in release 1.1 the east column drew 9.40 mW in the warp window and 23.25 mW in
+       the sweeps, so the flow banks' grid and the lanes were judged at about 40% of the specified load.
+     - serious
+     - Release 1.4's sign-off configuration takes the sweep window for power and IR. ``make check-em`` and
+       ``make check-ir`` judge each segment, via and rail at the worse of the sweeps and the warp pass, and the
+       MBIST column rule compares against both windows' column loads.
+     - sign-off ir of ``signoff/krill_ofe_eco3.toml``; ``make check-em`` and ``make check-ir`` with both windows, and
+       their faults
+   * - M3
+     - The records gave the gap between the flow's timer and sign-off's (for example -0.116 against +0.030 ns on
+       release 1.2) as a faster platform Liberty. The kit's and the platform's cell tables differ by at most 0.23%.
+     - moderate
+     - The cause is the kit Liberty's pin capacitance ranges, which OpenSTA applies as the upper bound on late paths
+       and which the platform's copy collapses to the nominal value. The flow's figure is the one to meet, and ECO 3
+       buffers the slow stages of the six endpoints that missed it.
+     - a factor-by-factor comparison of one path in both timers on the same database and parasitics; the flow's
+       timer at the end of ``make eco3``
+
+ECO 3's plan (the RTL patch, the netlist patch flow, the ECO script and the supply-check changes) was then read by a
+reader who had no part in it, before the ECO's database was built. The findings are listed below.
+
+.. list-table:: ECO 3 review findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bench still expected ID 0x4B4F4602 and had no test ``mbist_requests``, and its refusal check did not
+       look at the reported group.
+     - serious
+     - ``eco/eco3/tb.patch`` adds the test, the group check and the new ID.
+     - sign-off bench, coverage and mutants of ``signoff/krill_ofe_eco3.toml``
+   * - T2
+     - ``check_mbist_netlist.py`` had no ``--requests`` option, which release 1.4's own checks pass.
+     - serious
+     - The option runs the request case on the final netlist.
+     - ``make check-mbist-netlist`` on release 1.4, and the option failing on a release 1.3 netlist
+   * - T3
+     - The scan splice took only the shortest chains, but every controller register lies on one of the two chains
+       that ECO 1 lengthened, so the splice found no register on the controller's clock tree and stopped.
+     - serious
+     - The new registers join the chain that holds the controller, whatever its length.
+     - ``make eco3``: three registers on chain 3
+   * - T4
+     - Sign-off's power window moves to the smaller total load, so sign-off certifies the drop at the sweeps only.
+     - moderate
+     - The requirements name the sweeps as the peak. The own checks judge the warp pass as well, and the documents
+       say so.
+     - ``make check-ir`` and ``make check-em`` with both windows
+   * - T5
+     - ``check_ir.py`` did not require every window to hold the same rails, and ``check_em.py`` merged segments by
+       their end points, so a duplicate row or a missing rail passed unseen.
+     - moderate
+     - A rail set that differs between windows fails, and the windows' current rows are matched row by row, so that
+       a different segment list fails.
+     - ``make check-ir-fault`` and ``make check-em-fault`` (a missing rail, a window one segment short)
+   * - T6
+     - There was no ECO 3 Specification to derive the ceilings, and the ECO had no repair on extracted parasitics.
+     - moderate
+     - The ECO 3 Specification derives the ceilings, and the ECO runs the extracted repair round of ECO 1.
+     - the ECO 3 Specification, section 6; ``make eco3``
+   * - T7
+     - When run falls in the cycle a test ends or aborts, the result registers still took that test's bits, with
+       done held at 0.
+     - minor
+     - The result is taken only while run is high.
+     - bench test ``mbist_requests`` and the mutant run

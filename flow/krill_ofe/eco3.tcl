@@ -8,6 +8,7 @@
 
 source flow/common.tcl
 source flow/krill_ofe/eco_steps.tcl
+source flow/krill_ofe/eco_patch.tcl
 
 set eco_name   eco3
 set source_dir $::env(ECO_SOURCE)
@@ -59,107 +60,6 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "no instance $name in the database"
-  }
-  return $inst
-}
-
-proc pin_net {reference} {
-  set inst [find_inst [string range $reference 0 [expr {[string last / $reference] - 1}]]]
-  set iterm [$inst findITerm [lindex [split $reference /] end]]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "pin $reference has no net"
-  }
-  return $net
-}
-
-# An input port's loads sit behind its input buffer.
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match input* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        return [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $net
-}
-
-set constant_nets [dict create]
-
-proc constant_net {value} {
-  if {![dict exists $::constant_nets $value]} {
-    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-    set pin [expr {$value ? "L_HI" : "L_LO"}]
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco3_tie_$value]
-    set net [odb::dbNet_create $::block eco3_tie_net_$value]
-    [$inst findITerm $pin] connect $net
-    lappend ::added_cells $inst
-    dict set ::constant_nets $value $net
-  }
-  dict get $::constant_nets $value
-}
-
-proc resolve {reference} {
-  set kind [lindex [split $reference :] 0]
-  set name [string range $reference [expr {[string length $kind] + 1}] end]
-  switch -- $kind {
-    new      { set net [$::block findNet $name] }
-    port     { set net [port_net $name] }
-    output   { set net [pin_net $name] }
-    constant { set net [constant_net $name] }
-    default  { error "unknown reference $reference" }
-  }
-  if {$net eq "NULL"} {
-    error "reference $reference has no net"
-  }
-  return $net
-}
-
-set added_cells {}
-set added_registers {}
-set reconnections {}
-
-proc eco_net {name} {
-  odb::dbNet_create $::block $name
-}
-
-proc eco_cell {name master connections} {
-  set cell_master [[ord::get_db] findMaster $master]
-  if {$cell_master eq "NULL"} {
-    error "no master $master"
-  }
-  set inst [odb::dbInst_create $::block $cell_master [db_name $name]]
-  foreach {pin reference} $connections {
-    [$inst findITerm $pin] connect [resolve $reference]
-  }
-  lappend ::added_cells $inst
-  return $inst
-}
-
-proc eco_register {name master connections} {
-  set inst [eco_cell $name $master $connections]
-  lappend ::added_registers $inst
-}
-
-proc eco_reconnect {name pin reference} {
-  lappend ::reconnections [list $name $pin [resolve $reference]]
-}
-
 proc unloaded_count {} {
   set count 0
   foreach inst [$::block getInsts] {
@@ -185,13 +85,7 @@ proc unloaded_count {} {
 
 set unloaded_before [unloaded_count]
 source $target_dir/eco3_patch.tcl
-foreach item $reconnections {
-  lassign $item name pin net
-  set iterm [[find_inst $name] findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
-note "patch: [llength $added_cells] cells, [llength $added_registers] registers, [llength $reconnections] pins moved"
+apply_reconnections
 
 # The cones that the moved pins leave stay in place without loads, since
 # [frozen] placement keeps every start cell.
@@ -213,7 +107,6 @@ $revision_pin disconnect
 $revision_pin connect $spare_tie
 note "revision: eco1_correction_62/A moved from eco1_correction_net_66 to spare_0_low_0"
 
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -221,39 +114,9 @@ note "revision: eco1_correction_62/A moved from eco1_correction_net_66 to spare_
 # and the rest start at the centre of the MBIST controller's registers. Each
 # then moves to the mean of the new cells on its nets, four times over, with
 # every start cell locked.
-proc register_centre {pattern} {
-  set xs {}
-  set ys {}
-  foreach inst [$::block getInsts] {
-    if {[string match [db_name $pattern] [$inst getName]] && [dict exists $::start_cells [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] == 0} {
-    error "no register matches $pattern"
-  }
-  list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-}
-
 set controller_references {u_memories.u_mbist.*}
 set controller_centre [register_centre $controller_references]
 note "anchor (dbu): controller $controller_centre"
-
-proc start_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [dict exists $::start_cells [[$load getInst] getName]]} {
-        return [$load getInst]
-      }
-    }
-  }
-  return {}
-}
 
 foreach inst $added_cells {
   set register [start_load $inst]
@@ -265,34 +128,6 @@ foreach inst $added_cells {
   $inst setPlacementStatus PLACED
 }
 legalize_new
-
-proc relax_new {cells} {
-  foreach inst $cells {
-    if {[start_load $inst] ne {}} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour ne $inst && ![dict exists $::start_cells [$neighbour getName]]} {
-          lassign [$neighbour getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    if {[llength $xs] > 0} {
-      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    }
-  }
-}
 
 for {set pass 0} {$pass < 4} {incr pass} {
   relax_new $added_cells
@@ -306,153 +141,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # fewer than max_fanout loads: the clock at a leaf, so that it sees the same
 # insertion as they do. Registers that find no such net within reach share a
 # new buffer on the nearest net with a load to spare.
-set max_fanout   8
-set reach_um     80.0
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc pin_location {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    return {}
-  }
-  return [$inst getLocation]
-}
-
-proc driver_point {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [pin_location $iterm]
-    }
-  }
-  return {}
-}
-
-proc distance_um {a b} {
-  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / [dbu_per_um]}
-}
-
-# Nets on one pin of the reference registers and their siblings, and the
-# nets that drive them
-proc tree_nets {references pin} {
-  set leaves [dict create]
-  foreach name $references {
-    foreach inst [$::block getInsts] {
-      if {[string match [db_name $name] [$inst getName]] && [dict exists $::start_cells [$inst getName]]} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-        }
-      }
-    }
-  }
-  set parents [dict create]
-  dict for {name net} $leaves {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set input [[$iterm getInst] findITerm A]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          dict set parents [[$input getNet] getName] [$input getNet]
-        }
-      }
-    }
-  }
-
-  # siblings under the same parents
-  dict for {name parent} $parents {
-    foreach iterm [$parent getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm X] getNet]
-        if {$net ne "NULL"} {
-          dict set leaves [$net getName] $net
-        }
-      }
-    }
-  }
-  list [dict values $leaves] [dict values $parents]
-}
-
-proc nearest_with_room {nets point room} {
-  set best {}
-  foreach net $nets {
-    if {[load_count $net] + $room > $::max_fanout} {
-      continue
-    }
-    set where [driver_point $net]
-    if {$where eq {}} {
-      continue
-    }
-    set distance [distance_um $where $point]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
-    }
-  }
-  return $best
-}
-
-set hook_buffers 0
-
-proc hook_tree {registers pin references buffer_master from_parents label} {
-  lassign [tree_nets $references $pin] leaves parents
-  set waiting {}
-  set direct 0
-  foreach inst $registers {
-    set point [$inst getLocation]
-    set best [nearest_with_room $leaves $point 1]
-    if {$best ne {} && [lindex $best 1] <= $::reach_um} {
-      [$inst findITerm $pin] connect [lindex $best 0]
-      incr direct
-    } else {
-      lappend waiting $inst
-    }
-  }
-  set groups 0
-  while {[llength $waiting] > 0} {
-    set group [lrange $waiting 0 [expr {$::max_fanout - 1}]]
-    set waiting [lrange $waiting $::max_fanout end]
-    set xs {}
-    set ys {}
-    foreach inst $group {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-    set best [nearest_with_room [expr {$from_parents ? $parents : $leaves}] $point 1]
-    if {$best eq {}} {
-      error "no $label net with a load to spare for [llength $group] registers"
-    }
-    set name eco3_${label}_$::hook_buffers
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $buffer_master] $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    if {$label eq "clock"} {
-      $net setSigType CLOCK
-    }
-    [$buffer findITerm A] connect [lindex $best 0]
-    [$buffer findITerm X] connect $net
-    foreach inst $group {
-      [$inst findITerm $pin] connect $net
-    }
-    $buffer setLocation {*}$point
-    $buffer setPlacementStatus PLACED
-    lappend ::added_cells $buffer
-    incr ::hook_buffers
-    incr groups
-  }
-  note "$label: $direct registers joined existing nets, $groups new buffers"
-}
-
-
 hook_tree $added_registers CLK     $controller_references sg13g2_buf_8 1 clock
 hook_tree $added_registers RESET_B $controller_references sg13g2_buf_4 0 reset
 hook_tree $added_registers SCE     $controller_references sg13g2_buf_2 0 scan_enable
@@ -466,72 +154,7 @@ hook_tree $added_registers SCE     $controller_references sg13g2_buf_2 0 scan_en
 # clock tree, so that the shift path between them sees the skew of one tree
 # only. That puts them on the chain that holds the controller, whatever its
 # length.
-proc scan_successor {net depth} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return [list $inst $iterm]
-    }
-  }
-  if {$depth == 0} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
-      set found [scan_successor [[$inst findITerm X] getNet] [expr {$depth - 1}]]
-      if {$found ne {}} {
-        return $found
-      }
-    }
-  }
-  return {}
-}
-
-set chain_of [dict create]
-set chain_lengths {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  while {1} {
-    set found [scan_successor $net 16]
-    if {$found eq {}} {
-      break
-    }
-    lassign $found inst iterm
-    dict set chain_of [$inst getName] $chain
-    incr length
-    set net [[$inst findITerm Q] getNet]
-  }
-  lappend chain_lengths $length
-}
-note "scan chains before: $chain_lengths"
-
-proc order_nearest {registers} {
-  set ordered {}
-  set left $registers
-  set point [[lindex $left 0] getLocation]
-  while {[llength $left] > 0} {
-    set best 0
-    set best_distance {}
-    for {set index 0} {$index < [llength $left]} {incr index} {
-      set distance [distance_um [[lindex $left $index] getLocation] $point]
-      if {$best_distance eq {} || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    set inst [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lappend ordered $inst
-    set point [$inst getLocation]
-  }
-  return $ordered
-}
+trace_chains
 
 proc splice_segment {segment candidates} {
   global chain_of chain_added
@@ -584,58 +207,7 @@ legalize_new
 # beside its driver, or beside the port, so that the released paths see one
 # load more and the new cells' distance is the buffer's to drive. Clock,
 # reset and scan enable nets and the scan links are left alone.
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return {}
-}
-
-set boundary_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $start_nets [$net getName]]} {
-    continue
-  }
-  set new {}
-  set kept 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[dict exists $start_cells [$inst getName]]} {
-      incr kept
-    } elseif {$pin ni {CLK RESET_B SCE SCD}} {
-      lappend new $iterm
-    }
-  }
-  set point [driver_location $net]
-  if {[llength $new] == 0 || $kept == 0 || $point eq {}} {
-    continue
-  }
-  set name eco3_boundary_$boundary_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set buffered [odb::dbNet_create $block ${name}_net]
-  foreach iterm $new {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  lappend added_cells $buffer
-  incr boundary_buffers
-}
-note "boundary: $boundary_buffers buffers"
-legalize_new
+add_boundary_buffers
 
 # ----------------------------------------------------------------------------
 # Fanout
@@ -644,60 +216,7 @@ legalize_new
 # groups of up to max_fanout, to buffers beside them. repair_design is not
 # used here: on placement estimates it would rework nets that the patch
 # never touched.
-proc new_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![dict exists $::start_cells [[$iterm getInst] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-set fanout_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [load_count $net] <= $max_fanout} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} [new_loads $net]]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  while {[load_count $net] > $max_fanout} {
-    set excess [expr {[load_count $net] - $max_fanout + 1}]
-    set count [expr {min($max_fanout, $excess, [llength $loads])}]
-    if {$count < 2 && $excess > 1} {
-      error "net [$net getName] keeps [load_count $net] loads"
-    }
-    set group [lrange $loads 0 [expr {$count - 1}]]
-    set loads [lrange $loads $count end]
-    set xs {}
-    set ys {}
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set name eco3_fanout_$fanout_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set buffered [odb::dbNet_create $block ${name}_net]
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-    lappend added_cells $buffer
-    incr fanout_buffers
-  }
-}
-note "fanout: $fanout_buffers buffers"
-legalize_new
+add_fanout_buffers
 
 # ----------------------------------------------------------------------------
 # Repair of the patch
@@ -706,34 +225,7 @@ legalize_new
 # alone, timed on placement estimates. A move that meets a held cell stops
 # the repair, which then sizes only. repair_design is left out, since on
 # estimates it would buffer routed start nets.
-estimate_parasitics -placement
-set start_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    lappend start_insts $inst
-  }
-}
-foreach inst $start_insts {
-  $inst setDoNotTouch 1
-}
-report_worst_slack -max -digits 3
-if {[catch {repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct \
-              -max_buffer_percent $max_buffer_percent} message]} {
-  note "repair: full repair stopped ($message), sizing only"
-  repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct -sequence sizeup
-}
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ns -max_utilization $utilization_max_pct \
-              -max_buffer_percent $max_buffer_percent} message]} {
-  note "repair: hold repair stopped ($message)"
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && $inst ni $added_cells} {
-    lappend added_cells $inst
-  }
-}
-legalize_new
+repair_patch
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -754,6 +246,39 @@ repair_routed_antennas
 # ----------------------------------------------------------------------------
 route_opens route
 
+# ----------------------------------------------------------------------------
+# Repair on extraction
+# ----------------------------------------------------------------------------
+# The flow times with the kit's Liberty, whose pin capacitance ranges put the
+# upper bound on late paths, and release 1.3 missed there by up to 0.116 ns
+# on six endpoints of the warp unit's frame-2 address and the register
+# port's read data. Their worst stages are single-strength gates slewing
+# 0.37 to 0.49 ns into 25 to 52 fF, so a gate whose output slews 0.30 ns or
+# more on such a path is buffered too.
+#
+# The port budgets count from the mean clock arrival at the registers as the
+# SDC reads it, so the SDC is read again on the extracted parasitics, as the
+# released repair rounds and sign-off do. Read on placement estimates, it
+# left the read data paths 0.13 ns better than the rounds' table.
+set path_slew_ns 0.30
+proc read_extracted {} {
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $::target_dir/${::eco_name}_$corner.spef
+  }
+  est::set_parasitics_src placement
+}
+read_extracted
+read_constraints
+repair_extracted
+
+# The flow's timer on a last extraction, for the record
+extract_apart
+read_extracted
+read_constraints
+read_extracted
+note "flow timer after the repair: worst setup [format %.4f [sta::worst_slack -max]] ns on\
+ [sta::endpoint_violation_count max] failing endpoints, worst hold [format %.4f [sta::worst_slack -min]] ns"
+report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format end
 delete_extraction
 
 # ----------------------------------------------------------------------------

@@ -145,7 +145,7 @@ def write_patch(release_path, patched_path, cones_path, mapped_path, patch_path)
                      % (patched_registers[key], SCAN_MASTER, next_state[key], register_output[key]))
     changed = sorted(key for key in next_state if key not in added)
     for key in changed:
-        lines.append("eco_reconnect {%s} D %s" % (release_registers[key], next_state[key]))
+        lines.append("eco_reconnect {%s} D {%s}" % (release_registers[key], next_state[key]))
 
     lines.append("# %d cone cells, %d added registers, %d changed registers" % (count, len(added), len(changed)))
     open(patch_path, "w").write("\n".join(lines) + "\n")
