@@ -133,24 +133,30 @@ they clear the via stacks from the rails to TopMetal1.
 
 The part runs at 125 C junction for fifteen years. The supply straps and vias are therefore held to 60% of their
 technology LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. The
-peak is the finest level's warp pass, 70.07 mW at the typical corner, which is 58.4 mA a net at 1.20 V and 73.0 mA
-at 1.25 times peak. The figures of run 30 (release 1.1) at that load are given below. They come from sign-off's power
-and ir checks, scaled by ``make check-ir``, and from ``make check-em``.
+peak is the sustained workload's finest-level sweeps, 63.49 mW at the typical corner (run 57). The finest level's
+warp pass draws 70.70 mW (run 58), most of it in the west column, and each rail, strap and via is held to the worse
+of the two windows. The figures of release 1.4 at 1.25 times each window's load are given below. They come from
+sign-off's power and ir checks, scaled by ``make check-ir``, and from ``make check-em`` (run 58).
 
-.. table:: Supply figures at 1.25 times peak, run 30
+.. table:: Supply figures at 1.25 times the load, release 1.4
 
-   =====  ==================  ===========================================  ====================================
-   Net    Static drop         Largest current in a feed's TopMetal1 strap  Worst layer against the derated limit
-   =====  ==================  ===========================================  ====================================
-   VDD    0.475% (5.70 mV)    9.31 mA at x = 704.72 um                     Metal1 rail, 0.760
-   VSS    0.503% (6.04 mV)    10.02 mA at x = 742.52 um                    Metal1 rail, 0.653
-   =====  ==================  ===========================================  ====================================
+   =====  ======  ==================  ===========================================  ====================================
+   Net    Window  Static drop         Largest current in a feed's TopMetal1 strap  Worst layer against the derated limit
+   =====  ======  ==================  ===========================================  ====================================
+   VDD    sweeps  0.436% (5.22 mV)    8.11 mA at x = 1,233.92 um                   Metal1 rail, 0.616
+   VSS    sweeps  0.446% (5.35 mV)    8.14 mA at x = 1,196.12 um                   Metal1 rail, 0.584
+   VDD    warp    0.483% (5.79 mV)    9.35 mA at x = 704.72 um                     Metal1 rail, 0.764
+   VSS    warp    0.512% (6.14 mV)    10.07 mA at x = 742.52 um                    Metal1 rail, 0.671
+   =====  ======  ==================  ===========================================  ====================================
 
-The tightest margin is on Metal1 rails beside the feed points: the worst VDD rail lies in the west column next to
-the second VDD feed (695.76, 846.72 um) and the worst VSS rail in the east column (1,712.09, 948.78 um). The check
-reports the worst point of each layer only, so the relaxation lanes in the east half of the spine, which draw the
-largest share of the sweep window, are within these figures but not reported apart. Each MBIST group draws at most
-0.93 of the functional peak of its macro column (east column, groups 0 and 1).
+The tightest margin is on Metal1 rails. In the sweeps the worst VDD rail lies beside a VDD feed in the spine
+(1,237.45, 839.16 um) and the worst VSS rail in the east column (1,716.25, 691.74 um). In the warp pass the worst
+VDD rail lies at the east column's north-west corner (1,662.65, 1,504.44 um) and the worst VSS rail in the east
+column (1,712.09, 948.78 um). The check reports the worst point of each layer only, so the relaxation lanes in the
+east half of the spine are within these figures but not reported apart. The east column draws 23.26 mW in the sweeps
+and 9.41 mW in the warp pass, and each MBIST group draws at most 0.93 of the larger of the two in its macro column
+(east column, groups 0 and 1). Releases 1.1 to 1.3 were signed off with the warp pass as the peak window, and their
+drop and current were not solved in the sweeps.
 
 4 Clocks
 ========
@@ -382,9 +388,9 @@ name the design and carry its corner's scale.
 8 Sign-off status
 =================
 
-The block is signed off in release 1.1 (commit 9feec41), release 1.2 (commit 647f2dc) and release 1.3 (commit
-6a9f585). Release 1.1's release
-run ended SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
+The block is signed off in release 1.1 (commit 9feec41), release 1.2 (commit 647f2dc), release 1.3 (commit
+6a9f585) and release 1.4 (commit 2353696). Release 1.4 is the one to integrate. Release 1.1's release run ended
+SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
 folder.
 
 Release 1.2 is release 1.1 with ECO 1 (the krill-ofe ECO 1 Specification): the register ``STALL_CYCLES`` at 0x2C and
@@ -424,3 +430,18 @@ names. Its release run (run 47) ended SIGNOFF PASS with 32 checks passed, with s
 port skew 0.411 ns against 0.5, and power 70.67 mW in the warp window. Release 1.2's release run on the same commit
 also ended SIGNOFF PASS with 32 passed. Run 48, one ``make signoff`` from an empty build folder on commit 6a9f585,
 rebuilt all three releases and signed off all three, with the project's own checks passing on each.
+
+Release 1.4 is release 1.3 with ECO 3 (the krill-ofe ECO 3 Specification). A memory BIST request made while an
+earlier test still runs is refused (section 6.4), and ``ID`` reads 0x4B4F4603. Its pins, pin order, outline and
+every placed cell of release 1.3 are unchanged, as sign-off's frozen check confirms, so the abstract, the floorplan
+and the supply connections above hold for it too. It adds 365 cells, most of them round the MBIST controller, and
+buffers on seven slow stages of the worst paths in the flow's timer. The spare cells stay as the table of spare
+cells gives them, but for one more load on cluster 0's tie ``spare_0_low_0``, which makes the revision change. The
+views of release 1.4 are built by ``make eco3-views`` into ``build/eco3/build/krill_ofe/views``, with the same
+names. Its record run (run 57) ended SIGNOFF PASS with 31 checks passed, with setup +0.131 ns and hold +0.044 ns,
+port skew 0.414 ns against 0.5, and power 63.49 mW in the sweep window, the peak that the supply figures of section
+3 use.
+
+Releases 1.1 to 1.3 answer a request made during a running test, after ``trst_n`` or after run was updated to 0,
+with the earlier test's result. A tester of those releases must therefore wait until ``STATUS.MBIST`` is 0, update
+run to 0 and only then request the next test.

@@ -419,13 +419,17 @@ above the rails, and the EM check judges the result.
 The part runs at 125 C junction for fifteen years, so the supply straps and vias are held to 60% of their technology
 LEF DC current limit at 1.25 times the peak power, and the static IR drop to 2% a rail at that load. Static drop
 scales with load current, so the sign-off limit on the drop at the peak itself is 2% / 1.25 = 1.6%. The peak load is
-the larger of two windows of the sustained workload: the last four sweeps after the finest level's second warp
-pass, and that warp pass itself. With two lanes the warp and coefficient units outweigh the lanes, and the warp pass
-drew 68.85 mW against 61.26 mW for the sweeps (run 25), so the IR and EM checks use the warp pass. In release 1.1
-(run 30) the warp pass draws 70.07 mW and the sweeps 62.86 mW, the drop at 1.25 times peak is 0.503%, and the worst
-supply layer is a VDD Metal1 rail beside a feed at 0.760 of its derated limit. No macro column may draw more in MBIST than at the functional peak. The MBIST groups of
-section 8 are sized by macro operations a cycle against the sweeps and the warp passes, and the rule is judged on the
-MBIST power of the final netlist by column.
+the sustained workload's finest-level sweeps, the last four sweeps after the finest level's second warp pass, and
+sign-off measures power and drop in that window. Drop and current density are local, so the warp pass, which draws
+more in all but most of it in the west column, is judged as well, and each rail, strap and via is held to the worse
+of the two windows. In release 1.4 the sweeps draw 63.49 mW (run 57) and the warp pass 70.70 mW (run 58). The east
+column draws 23.26 mW in the sweeps against 9.41 mW in the warp pass, and the west column 11.29 mW against 28.30 mW.
+The drop at 1.25 times peak is 0.446% in the sweeps and 0.512% in the warp pass, and the worst supply layer is a VDD
+Metal1 rail at 0.764 of its derated limit in the warp pass and at 0.616 in the sweeps.
+
+No macro column may draw more in MBIST than at its functional peak, the larger of the two windows' loads of that
+column. The MBIST groups of section 8 are sized by macro operations a cycle against the sweeps and the warp passes,
+and the rule is judged on the MBIST power of the final netlist by column.
 
 11 Clock tree
 =============

@@ -74,6 +74,17 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    48   6a9f585  clean build, release 1.1 sign-off   +0.172 S  -         +0.045  -         0    987,186     55,466  ``r14_eco2.rst``
    48   6a9f585  clean build, ECO 1 sign-off         +0.030 S  -         +0.045  -         0    995,859     55,945  ``r14_eco2.rst``
    48   6a9f585  clean build, ECO 2 sign-off         +0.030 S  -         +0.044  -         0    1,006,225   56,692  ``r14_eco2.rst``
+   49   7469678  clean build, releases 1.1 to 1.3    -         -         -       -         -    -           -       ``r15_eco3.rst``
+   50   96dc385  ECO 3 copy, bench and mutants       -         -         -       -         -    -           -       ``r15_eco3.rst``
+   51   7469678  timer comparison, releases 1.1-1.3  -0.116 E  -0.29 E   +0.030  -         -    -           -       ``r15_eco3.rst``
+   52   96dc385  ECO 3 script on release 1.1         -         -         -       -         -    -           -       ``r15_eco3.rst``
+   53   85dd7e6  ECO 3, stopped in the fanout step   -         -         -       -         -    -           -       ``r15_eco3.rst``
+   54   bcd1daf  ECO 1 stage, shared patch steps     -         -         -       -         0    995,859     55,945  ``r15_eco3.rst``
+   55   bcd1daf  ECO 3 by hand, six threads          -0.125 E  -         -       -         -    -           -       ``r15_eco3.rst``
+   56   bcd1daf  ECO 3, make                         +0.018 E  0.00 E    +0.028  -         0    1,010,089   57,046  ``r15_eco3.rst``
+   57   2353696  ECO 3, record run                   +0.131 S  -         +0.044  -         0    1,010,089   57,046  ``r15_eco3.rst``
+   58   2353696  ECO 3, windows and own checks       -         -         -       -         -    1,010,089   57,046  ``r15_eco3.rst``
+   59   2353696  timer comparison, release 1.4       +0.018 E  0.00 E    +0.028  -         -    1,010,089   57,046  ``r15_eco3.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -104,4 +115,4 @@ in a clean clone of commit 647f2dc from an empty build folder, whose databases e
 since its database is. Run 42 is ``make eco2-views`` from the working tree that commit a51d68b holds, and runs 43 and
 44 read its database; they are superseded by runs 45 to 47 (62 clusters), whose database ``make eco2-views`` built
 at commit b7c7e12. Runs 46 and 47 read it in checkouts of the commits shown, and run 48 is ``make signoff`` in a clean clone of commit
-6a9f585 from an empty build folder, whose three databases equal runs 30's, 37's and 45's byte for byte.
+6a9f585 from an empty build folder, whose three databases equal runs 30's, 37's and 45's byte for byte. Run 49 is ``make eco2-views`` from an empty build folder on commit 7469678, the build folder of runs 53 to 58; runs 53 and 56 are ``make eco3-views`` in it, run 54 the two reruns of ECO 1's stage within it, whose ``route.odb`` equals run 49's byte for byte, and runs 51 and 59 time one database in both timers in sessions of their own.

@@ -189,9 +189,10 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 # Power
 # ----------------------------------------------------------------------------
 
-# The window is the larger of the two functional peaks that the testbench
-# prints: the finest level's second warp pass drew 68.85 mW in run 25, its
-# last four sweeps 61.26 mW. The feed points are in krill_ofe_feeds.toml.
+# The window is the finest level's second warp pass, which drew 68.85 mW in
+# run 25 against 61.26 mW for its last four sweeps. The requirements name the
+# sweeps as the peak, and release 1.4 signs off there and judges both
+# windows. The feed points are in krill_ofe_feeds.toml.
 [power]
 mode        = "func"
 workload    = "test=workload"

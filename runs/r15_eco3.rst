@@ -1,0 +1,174 @@
+=========================================
+Runs 49 to 59: ECO 3 and release 1.4
+=========================================
+
+1 Runs
+======
+
+ECO 3 mends the MBIST controller's answer to a request made during a running test, raises ``ID`` to 0x4B4F4603 and
+moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
+Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
+
+.. table:: Runs 49 to 59
+
+   ===  ==========================================================  ==========  =====================================
+   Run  Command                                                     Time        Result
+   ===  ==========================================================  ==========  =====================================
+   49   ``make eco2-views`` with an empty build folder, commit      2 h 47 min  releases 1.1 to 1.3 rebuilt
+        7469678
+   50   ``signoff run signoff/krill_ofe_eco3.toml --only             11 min      bench 14 of 14, coverage and mutants
+        lock,design,bench,coverage,mutants``, commit 96dc385                    pass
+   51   both timers on one path of releases 1.1 to 1.3, factor by   about 2 h   the gap is the kit's pin capacitance
+        factor                                                                  ranges (section 3)
+   52   ``eco3.tcl`` on release 1.1's database, four threads,       53 min      every step ran; no revision change
+        without the revision change                                             there
+   53   ``make eco3-views``                                         4 min       stopped: ``u_seq.back[1]`` at 9 loads
+   54   ECO 1's stage again, twice, within ``make eco3-views``      21 min      ECO 1's ``route.odb`` byte for byte
+                                                                    each        as in run 49
+   55   ``eco3.tcl`` by hand, six threads                           40 min      the read paths were not buffered
+   56   ``make eco3-views eco3-picture``, commit bcd1daf            33 min      the database that release 1.4 keeps
+   57   ``signoff run signoff/krill_ofe_eco3.toml --record -j 8``   42 min      SIGNOFF PASS, 31 passed; rows written
+   58   power windows, own checks and the new checks' faults        about 40    own checks 9 of 9, faults found
+                                                                    min
+   59   both timers on release 1.4's database                       9 min       flow +0.018 ns, sign-off's library
+                                                                                +0.132 ns
+   ===  ==========================================================  ==========  =====================================
+
+Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s
+(clock tree), 1,734 s (global route), 2,341 s (detailed route), 1,932 s (ECO rounds) and 106 s (final stage) for
+release 1.1, 1,189 s for ECO 1's stage and 1,093 s for ECO 2's. No earlier record held sums of the databases, so
+their equality with runs 30, 37 and 45 was not shown here. The md5 sums of run 49's final databases follow, for later
+runs to compare with.
+
+::
+
+   e027734de1b712111a662ae5c1b6de11  build/krill_ofe/final.odb
+   cc6bc73ab8f8a9a2b2cab48a7516ddb0  build/eco1/build/krill_ofe/final.odb
+   3ace9c204657b81f447cc237ec4c92bf  build/eco2/build/krill_ofe/final.odb
+   b2d1535c7ad7af5e44866c20ea9a21bb  build/eco1/build/krill_ofe/route.odb
+
+Run 54 ran ECO 1's stage twice more, after ``eco1.tcl`` came to source ``eco_patch.tcl`` and after the last change
+of that file, in 1,239 s each; each time ``route.odb`` had the sum above, and ECO 1's later stages and ECO 2 were
+kept unchanged.
+
+2 ECO runs
+==========
+
+Run 52 ran the ECO script on release 1.1's database with a patch cut against release 1.1's netlist, which therefore
+also took ECO 1's 65 registers as added. It found two faults of the script before the real database existed: a
+boundary reference in a reconnection held ``[0]`` and ``$`` unbraced, and a reset tree with no leaf to spare had no
+fallback to a tree net one level up. Both were mended.
+
+Run 53 stopped in the fanout step: ``u_seq.back[1]``, which the controller's idle condition reads, carried 7 start
+loads and ECO 1's boundary buffer ``eco1_boundary_27``, so ECO 3's boundary buffer made 9. A start net that its start
+loads fill now hands its new loads to a buffered copy of itself with room, here ``eco1_boundary_27_net``.
+
+Run 55 showed that the extracted repair saw only the four warp-unit endpoints. The SDC had been read once, on
+placement estimates, so the register port's budgets counted from an earlier clock arrival, and the read data paths
+read 0.13 ns better than in the released rounds' table. The ECO now reads the constraints again on the extracted
+parasitics, as the released rounds do, and also buffers gates whose output slews 0.30 ns or more.
+
+Run 56's ECO stage report reads, in part:
+
+::
+
+   patch: 277 cells, 3 registers, 67 pins moved
+   cells with no load: 54 after the patch, 0 before
+   revision: eco1_correction_62/A moved from eco1_correction_net_66 to spare_0_low_0
+   scan chains before: 828 860 828 860 828 828 829 825
+   scan registers added by chain: 0 0 0 3 0 0 0 0
+   boundary: new loads of u_seq.back\[1\] moved to its buffered copy eco1_boundary_27_net
+   boundary: 75 buffers
+   fanout: 5 buffers
+   repair: hold repair stopped (RSZ-3009)
+   routing: 496 nets changed, 138 wires destroyed
+   open nets, route pass 0: 3 clock_bist1_hub11024 clock_split_0_011055 clock_split_0_111056
+   extracted repair: 7 buffers, 14 nets changed
+   flow timer after the repair: worst setup 0.0184 ns on 0 failing endpoints, worst hold 0.0284 ns
+   start cells (without fill): 0 moved, 0 resized, 0 removed
+
+The router left three clock nets open in its first pass without a violation, and the ECO found them in the
+extracted SPEF and routed them again. Those nets' new wires move the slow-corner insertion from 2.340 to 2.380 ns.
+
+3 Timer comparison
+==================
+
+Run 51 timed the worst path of each kind in a session of its own, from the flow's setup to sign-off's, changing one
+factor at a time on the same database and parasitics. On release 1.2 the flow's timer read -0.116 ns at
+``u_warp.f2_addr[2]`` and sign-off +0.030 ns at ``u_regs.reg_rdata[12]``. The split of the gap is given below.
+
+.. table:: The gap between the two timers by factor, release 1.2, slow corner, setup
+
+   ============================================================  ====================  ====================
+   Factor                                                        ``reg_rdata[7]``      ``f2_addr[2]``
+   ============================================================  ====================  ====================
+   the kit's pin capacitance ranges removed                      +99.5 ps              +203.8 ps
+   the rest of the library change (kit without ranges to the     0.0                   0.0
+   platform's copy, SRAM views included)
+   parasitics (the flow's extraction to sign-off's SPEF)         0.0                   0.0
+   two corners to one                                            0.0                   0.0
+   derates, clock arrival and pessimism removal, port budgets    0.0                   0.0
+   ============================================================  ====================  ====================
+
+The kit's library gives 193 of its 285 pins a capacitance range, about 9% above and 10% below nominal, and OpenSTA
+applies the upper bound on late paths; the platform's copy holds the same tables with every range collapsed to the
+nominal value. On ``reg_rdata[7]`` the 99.5 ps split into 18.7 ps of launch clock, 58.1 ps of data path, 22.0 ps of
+capture clock and 0.7 ps of setup time. Release 1.3's flow figures were those of release 1.2: six endpoints from
+-0.116 to -0.003 ns.
+
+Run 59 repeated the comparison on release 1.4's database:
+
+::
+
+   RESULT flow worst_setup_ns 0.0184 tns_ns 0.0000 failing 0
+   RESULT flow worst_hold_fast_ns 0.0284
+   RESULT flow endpoint u_regs.reg_rdata[7]$_DFF_PN0_/D slow_slack_ns 0.0380 from reg_addr[6]
+   RESULT flow endpoint u_warp.f2_addr[2]$_DFF_PN0_/D slow_slack_ns 0.0184 from u_warp.pass_first$_DFFE_PN0P_/Q
+   RESULT libs worst_setup_ns 0.1323 tns_ns 0.0000 failing 0
+
+4 Before and after
+==================
+
+The main figures of release 1.3 (run 46) and release 1.4 (runs 56 to 58) are given below.
+
+.. table:: Release 1.3 against release 1.4
+
+   ====================================  ============================  ======================================
+   Figure                                Release 1.3                   Release 1.4
+   ====================================  ============================  ======================================
+   sign-off setup, slow corner           +0.030 ns                     +0.131 ns
+   flow's timer setup, slow corner       -0.116 ns, 6 failing          +0.018 ns, 0 failing
+   hold, fast corner                     +0.044 ns                     +0.044 ns
+   sign-off power window                 warp pass, 70.67 mW           sweeps, 63.49 mW (warp pass 70.70 mW)
+   IR drop at 1.25 x load                0.511% (warp pass)            0.446% sweeps, 0.512% warp pass
+   worst strap or via at 1.25 x load     VDD Metal1 0.764 (warp pass)  VDD Metal1 0.764 (warp pass), 0.616
+                                                                       in the sweeps
+   clock insertion, slow corner          2.340 ns                      2.380 ns
+   placed cells (sign-off)               56,677                        57,046
+   cell area, utilization                1,006,225 um2, 60.0%          1,010,089 um2, 60.1%
+   scan flip-flops, longest chain        6,686, 860                    6,689, 863
+   ``ID``                                0x4B4F4602                    0x4B4F4603
+   ====================================  ============================  ======================================
+
+5 Own checks
+============
+
+Run 58 ran the project's own checks with release 1.4's settings (``ECO3_CHECKS`` of the Makefile).
+``make check-em`` judged every segment and via at the larger current of the sweep and warp solutions; the warp pass
+binds on VDD Metal1 (0.764) and VSS TopVia1 (0.513). The MBIST column loads against the larger functional window of
+each column were at most 0.93 (east column, groups 0 and 1). ``make check-ir`` gave 0.446% at 1.25 times the sweeps
+and 0.512% at 1.25 times the warp pass. ``make check-em-fault`` found the hot via alone and as the second window and
+the short second window, and ``make check-ir-fault`` the rail over 2% and the missing rail.
+
+6 Failed or unchecked
+=====================
+
+- Runs 52, 53 and 55 failed or were superseded, as section 2 gives.
+- One ``make signoff`` from an empty build folder with release 1.4 in it was not run: it takes about 4 h 40 min.
+  Runs 49 and 54 to 56 built every stage of the four releases from an empty folder, across commits 7469678 to bcd1daf.
+- Run 49's databases were not compared with runs 30, 37 and 45, since no sums of those were kept.
+- The strict antenna deck was not run on release 1.4's GDS.
+- The flow's timer figure comes from the ECO stage and from run 59; ``make signoff`` has no own check that times the
+  final database with the kit's library.
+- No bench test covers the abort of a test whose run bit had already fallen, which still sets
+  ``ERRORS.MBIST_REFUSED``.
