@@ -389,7 +389,7 @@ name the design and carry its corner's scale.
 =================
 
 The block is signed off in release 1.1 (commit 9feec41), release 1.2 (commit 647f2dc), release 1.3 (commit
-6a9f585) and release 1.4 (commit 2353696). Release 1.4 is the one to integrate. Release 1.1's release run ended
+6a9f585) and release 1.4 (commit 362f8f9). Release 1.4 is the one to integrate. Release 1.1's release run ended
 SIGNOFF PASS with 30 checks passed on the database of run 30, one ``make signoff`` from an empty build
 folder.
 
@@ -440,7 +440,7 @@ cells gives them, but for one more load on cluster 0's tie ``spare_0_low_0``, wh
 views of release 1.4 are built by ``make eco3-views`` into ``build/eco3/build/krill_ofe/views``, with the same
 names. Its record run (run 57) ended SIGNOFF PASS with 31 checks passed, with setup +0.131 ns and hold +0.044 ns,
 port skew 0.414 ns against 0.5, and power 63.49 mW in the sweep window, the peak that the supply figures of section
-3 use.
+3 use. Its release run (run 60) ended SIGNOFF PASS with 32 checks passed.
 
 Releases 1.1 to 1.3 answer a request made during a running test, after ``trst_n`` or after run was updated to 0,
 with the earlier test's result. A tester of those releases must therefore wait until ``STATUS.MBIST`` is 0, update

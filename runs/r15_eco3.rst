@@ -1,5 +1,5 @@
 =========================================
-Runs 49 to 59: ECO 3 and release 1.4
+Runs 49 to 62: ECO 3 and release 1.4
 =========================================
 
 1 Runs
@@ -9,7 +9,7 @@ ECO 3 mends the MBIST controller's answer to a request made during a running tes
 moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
 Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
 
-.. table:: Runs 49 to 59
+.. table:: Runs 49 to 62
 
    ===  ==========================================================  ==========  =====================================
    Run  Command                                                     Time        Result
@@ -32,6 +32,12 @@ Specification). The runs that made and signed it off are listed below. Stages ra
                                                                     min
    59   both timers on release 1.4's database                       9 min       flow +0.018 ns, sign-off's library
                                                                                 +0.132 ns
+   60   ``signoff run signoff/krill_ofe_eco3.toml --release -j 8``  27 min      SIGNOFF PASS, 32 passed; record 34 of
+        on commit 362f8f9                                                       34
+   61   ``.ci/run`` in a fresh clone of commit 2353696 with an      20 min      7 of 7 passed in 1,198 s, beside runs
+        empty HOME                                                              58 and 60
+   62   the same on commit 06b9d41, the flow beside the source      12 min      7 of 7 passed in 717 s, beside run 58
+        checks
    ===  ==========================================================  ==========  =====================================
 
 Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s

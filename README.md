@@ -16,7 +16,7 @@ placement of run 24 is in `runs/place.png`.
 
 ## Status
 
-**Release 1.4** (commit 2353696 and the records after it) is **signed off** and is the release to integrate. It is
+**Release 1.4** (commit 362f8f9) is **signed off** and is the release to integrate. It is
 release 1.3 with ECO 3 (doc/eco3.rst), made on release 1.3's routed database:
 
 - The memory BIST controller refuses a request made while an earlier test still runs, after `trst_n` or after run
@@ -43,7 +43,10 @@ Its runs are recorded in `runs/r15_eco3.rst`:
   run on that database, ended **SIGNOFF PASS** (31 passed) and wrote release 1.4's rows of `runs/signoff.csv`.
 - Run 58 measured the warp and MBIST windows (`make power-windows`) and ran the project's own checks on release 1.4:
   9 of 9 passed.
-- The release run of release 1.4 and CI on its commit follow in the run record.
+- Run 60, `signoff run signoff/krill_ofe_eco3.toml --release` on commit 362f8f9, ended **SIGNOFF PASS** with 32
+  passed (lock compared, record 34 of 34 against run 57's rows), in 27 minutes.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7 on commit 06b9d41 in 717 s (run 62), with the
+  flow beside the source checks; the serial script had taken 1,198 s on a loaded machine (run 61).
 - Not run: one `make signoff` from an empty build folder with release 1.4 in it. Runs 49 to 56 built every stage of
   all four releases from an empty folder, but across commits 7469678 to bcd1daf, not in one command. Such a run
   takes about 4 h 40 min and did not fit after ECO 3 was built.
