@@ -28,7 +28,8 @@ Specification). The runs that made and signed it off are listed below. Stages ra
    55   ``eco3.tcl`` by hand, six threads                           40 min      the read paths were not buffered
    56   ``make eco3-views eco3-picture``, commit bcd1daf            33 min      the database that release 1.4 keeps
    57   ``signoff run signoff/krill_ofe_eco3.toml --record -j 8``   42 min      SIGNOFF PASS, 31 passed; rows written
-   58   power windows, own checks and the new checks' faults        about 40    own checks 9 of 9, faults found
+   58   power windows, own checks and the new checks' faults        running     6 own checks passed, 3 running;
+                                                                                faults found
                                                                     min
    59   both timers on release 1.4's database                       9 min       flow +0.018 ns, sign-off's library
                                                                                 +0.132 ns
