@@ -64,7 +64,7 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    40   647f2dc  clean build, ECO, round 2 kept      -0.034 E  -0.03 E   +0.011  -         0    987,186     55,466  ``r13_release12.rst``
    40   647f2dc  clean build, release 1.1 sign-off   +0.172 S  -         +0.045  -         0    987,186     55,466  ``r13_release12.rst``
    40   647f2dc  clean build, ECO 1 sign-off         +0.030 S  -         +0.045  -         0    995,859     55,945  ``r13_release12.rst``
-   41   3522109  ECO 1 stage, shared ECO steps      -         -         -       -         0    995,859     55,945  ``r14_eco2.rst``
+   41   3522109  ECO 1 stage, shared ECO steps       -         -         -       -         0    995,859     55,945  ``r14_eco2.rst``
    42   a51d68b  ECO 2 (64 clusters), sign-off       +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``
    43   7391aac  ECO 2 (64 clusters), record run     +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``
    44   7391aac  ECO 2 (64 clusters), release run    +0.030 S  -         +0.044  -         0    1,006,542   56,713  ``r14_eco2.rst``

@@ -16,7 +16,7 @@ Specification). The runs that made and signed it off are listed below. Stages ra
    ===  ==========================================================  ==========  =====================================
    49   ``make eco2-views`` with an empty build folder, commit      2 h 47 min  releases 1.1 to 1.3 rebuilt
         7469678
-   50   ``signoff run signoff/krill_ofe_eco3.toml --only             11 min      bench 14 of 14, coverage and mutants
+   50   ``signoff run signoff/krill_ofe_eco3.toml --only            11 min      bench 14 of 14, coverage and mutants
         lock,design,bench,coverage,mutants``, commit 96dc385                    pass
    51   both timers on one path of releases 1.1 to 1.3, factor by   about 2 h   the gap is the kit's pin capacitance
         factor                                                                  ranges (section 3)
@@ -30,7 +30,6 @@ Specification). The runs that made and signed it off are listed below. Stages ra
    57   ``signoff run signoff/krill_ofe_eco3.toml --record -j 8``   42 min      SIGNOFF PASS, 31 passed; rows written
    58   power windows, own checks and the new checks' faults        running     6 own checks passed, 3 running;
                                                                                 faults found
-                                                                    min
    59   both timers on release 1.4's database                       9 min       flow +0.018 ns, sign-off's library
                                                                                 +0.132 ns
    60   ``signoff run signoff/krill_ofe_eco3.toml --release -j 8``  27 min      SIGNOFF PASS, 32 passed; record 34 of
