@@ -28,8 +28,7 @@ Specification). The runs that made and signed it off are listed below. Stages ra
    55   ``eco3.tcl`` by hand, six threads                           40 min      the read paths were not buffered
    56   ``make eco3-views eco3-picture``, commit bcd1daf            33 min      the database that release 1.4 keeps
    57   ``signoff run signoff/krill_ofe_eco3.toml --record -j 8``   42 min      SIGNOFF PASS, 31 passed; rows written
-   58   power windows, own checks and the new checks' faults        running     6 own checks passed, 3 running;
-                                                                                faults found
+   58   power windows, own checks and the new checks' faults        1 h 50 min  own checks 9 of 9, faults found
    59   both timers on release 1.4's database                       9 min       flow +0.018 ns, sign-off's library
                                                                                 +0.132 ns
    60   ``signoff run signoff/krill_ofe_eco3.toml --release -j 8``  27 min      SIGNOFF PASS, 32 passed; record 34 of
@@ -159,7 +158,18 @@ The main figures of release 1.3 (run 46) and release 1.4 (runs 56 to 58) are giv
 5 Own checks
 ============
 
-Run 58 ran the project's own checks with release 1.4's settings (``ECO3_CHECKS`` of the Makefile).
+Run 58 ran the project's own checks with release 1.4's settings (``ECO3_CHECKS`` of the Makefile): 9 of 9 passed.
+They ran one by one, eight beside the record run and ``check-ir`` once its report existed, not as one
+``make own-checks``.
+The MBIST simulation on the final netlist took 40 min at the slow corner and 19 min at the fast one, and printed at
+both:
+
+::
+
+   GROUP 3 done 1 refused 0 tested 3 fail 000000000000000 cycles 5140 stretches 1 polls 22
+   REFUSAL earlier 3 requested 1 done 1 refused 1 tested 1 fail 000000000000000 polls 2 running 1
+   AFTER_END changed 0 polls 4 cycles 5140 stretches 1 errors 00000004
+
 ``make check-em`` judged every segment and via at the larger current of the sweep and warp solutions; the warp pass
 binds on VDD Metal1 (0.764) and VSS TopVia1 (0.513). The MBIST column loads against the larger functional window of
 each column were at most 0.93 (east column, groups 0 and 1). ``make check-ir`` gave 0.446% at 1.25 times the sweeps

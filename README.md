@@ -42,8 +42,8 @@ Its runs are recorded in `runs/r15_eco3.rst`:
 - Run 56 built ECO 3 with `make eco3-views` on release 1.3's final database (commit bcd1daf), and run 57, the record
   run on that database, ended **SIGNOFF PASS** (31 passed) and wrote release 1.4's rows of `runs/signoff.csv`.
 - Run 58 measured the warp and MBIST windows (`make power-windows`) and ran the project's own checks on release 1.4:
-  em, ir, insertion, scan shift, four-state and outline passed, and check-mbist-netlist passed at the slow corner;
-  its fast corner, the views check and the spare check were still running at this commit.
+  9 of 9 passed, among them the MBIST simulation on the final netlist with the request case at both corners, and
+  the new faults of the EM and IR checks were found.
 - Run 60, `signoff run signoff/krill_ofe_eco3.toml --release` on commit 362f8f9, ended **SIGNOFF PASS** with 32
   passed (lock compared, record 34 of 34 against run 57's rows), in 27 minutes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7 on commit 06b9d41 in 717 s (run 62), with the
