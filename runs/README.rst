@@ -86,6 +86,7 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    58   2353696  ECO 3, windows and own checks       -         -         -       -         -    1,010,089   57,046  ``r15_eco3.rst``
    59   2353696  timer comparison, release 1.4       +0.018 E  0.00 E    +0.028  -         -    1,010,089   57,046  ``r15_eco3.rst``
    60   362f8f9  ECO 3, release run                  +0.131 S  -         +0.044  -         0    1,010,089   57,046  ``r15_eco3.rst``
+   64   e9a6d38  ECO 3, stricter antenna deck        -         -         -       -         -    -           -       ``r15_eco3.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion

@@ -1,5 +1,5 @@
 =========================================
-Runs 49 to 62: ECO 3 and release 1.4
+Runs 49 to 64: ECO 3 and release 1.4
 =========================================
 
 1 Runs
@@ -9,7 +9,7 @@ ECO 3 mends the MBIST controller's answer to a request made during a running tes
 moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
 Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
 
-.. table:: Runs 49 to 62
+.. table:: Runs 49 to 62 and 64
 
    ===  ==========================================================  ==========  =====================================
    Run  Command                                                     Time        Result
@@ -37,6 +37,8 @@ Specification). The runs that made and signed it off are listed below. Stages ra
         empty HOME                                                              58 and 60
    62   the same on commit 06b9d41, the flow beside the source      12 min      7 of 7 passed in 717 s, beside run 58
         checks
+   64   the stricter antenna deck on release 1.4's GDS              16 min      one net at 200.46, as in releases 1.1
+                                                                                to 1.3
    ===  ==========================================================  ==========  =====================================
 
 Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s
@@ -176,14 +178,22 @@ each column were at most 0.93 (east column, groups 0 and 1). ``make check-ir`` g
 and 0.512% at 1.25 times the warp pass. ``make check-em-fault`` found the hot via alone and as the second window and
 the short second window, and ``make check-ir-fault`` the rail over 2% and the missing rail.
 
-6 Failed or unchecked
+6 Stricter antenna deck
+=======================
+
+Run 64 ran the stricter copy of the kit's antenna deck (``runs/r13_release12.rst``, section 4) on release 1.4's GDS
+(md5 2ed8560b) with ``klayout -b -r strict.drc``, in 987 s on one thread although three were asked for. It finds the
+same single net as on releases 1.1 to 1.3, at two gate shapes of ``_77724_`` (1,738 um, 1,372 um and 1,374 um), with
+a cumulative ratio of 200.46 from Metal4 upward against 200, which the sign-off command's notes allow up to 220 with
+this deck. ECO 3 added no net to the report.
+
+7 Failed or unchecked
 =====================
 
 - Runs 52, 53 and 55 failed or were superseded, as section 2 gives.
 - One ``make signoff`` from an empty build folder with release 1.4 in it was not run: it takes about 4 h 40 min.
   Runs 49 and 54 to 56 built every stage of the four releases from an empty folder, across commits 7469678 to bcd1daf.
 - Run 49's databases were not compared with runs 30, 37 and 45, since no sums of those were kept.
-- The strict antenna deck was not run on release 1.4's GDS.
 - The flow's timer figure comes from the ECO stage and from run 59; ``make signoff`` has no own check that times the
   final database with the kit's library.
 - No bench test covers the abort of a test whose run bit had already fallen, which still sets

@@ -168,10 +168,9 @@ The following stand:
   saturated, `STALL_CYCLES` can exceed `OUTPUT_CYCLES` - 1,024: the Interface Specification states the bound while
   `OUTPUT_CYCLES` is below 2^32 - 1 (design review E6).
 - A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins, finds one net in
-  the GDS of releases 1.1 to 1.3 at a cumulative ratio of 200.46 against 200, at gates of `_77724_` fed by flow-bank
-  read data (`runs/r13_release12.rst`, section 4). The notes of the sign-off command allow up to 220 with that deck,
-  and sign-off's antenna check and the kit's deck pass; the net was left as it is. The deck was not run on release
-  1.4's GDS.
+  the GDS of releases 1.1 to 1.4 at a cumulative ratio of 200.46 against 200, at gates of `_77724_` fed by flow-bank
+  read data (`runs/r13_release12.rst`, section 4; release 1.4 in run 64). The notes of the sign-off command allow up
+  to 220 with that deck, and sign-off's antenna check and the kit's deck pass; the net was left as it is.
 - Mutants: sign-off's mutant check passes on release 1.4 (90% of all, 80% of control), and its notes list seven
   survivors: 10, 15, 20 and 98 change clock-gate enables (a BIST group gate, the warp and MBIST gates left open, the
   warp gate's enable term), 109 adds unused frame-1 reads to each pyramid build, and 96 and 102 hold a memory
