@@ -65,7 +65,8 @@ floorplan: synth
 	  $(OPENROAD_RUN) flow/scripts/floorplan.tcl)
 
 place: floorplan
-	$(call run_stage,place,$(BUILD)/floorplan.odb $(SDC_FILE) flow/scripts/place.tcl flow/krill_ofe/reset.tcl $(COMMON),\
+	$(call run_stage,place,$(BUILD)/floorplan.odb $(SDC_FILE) flow/scripts/place.tcl flow/krill_ofe/reset.tcl \
+	  flow/krill_ofe/mirroring.tcl flow/krill_ofe/release_mirrored.txt $(COMMON),\
 	  $(BUILD)/place.odb,$(OPENROAD_RUN) flow/scripts/place.tcl)
 
 cts: place

@@ -361,6 +361,8 @@ repair_setup
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
+source flow/krill_ofe/mirroring.tcl
+restore_mirroring flow/krill_ofe/release_mirrored.txt
 check_placement -verbose
 estimate_parasitics -placement
 
