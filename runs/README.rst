@@ -86,7 +86,10 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    58   2353696  ECO 3, windows and own checks       -         -         -       -         -    1,010,089   57,046  ``r15_eco3.rst``
    59   2353696  timer comparison, release 1.4       +0.018 E  0.00 E    +0.028  -         -    1,010,089   57,046  ``r15_eco3.rst``
    60   362f8f9  ECO 3, release run                  +0.131 S  -         +0.044  -         0    1,010,089   57,046  ``r15_eco3.rst``
+   63   e9a6d38  make signoff, stopped in grt        -2.448    -165.95   -       -         -    928,071     52,763  ``r15_eco3.rst``
    64   e9a6d38  ECO 3, stricter antenna deck        -         -         -       -         -    -           -       ``r15_eco3.rst``
+   65   2472512  placement repeated, mirror table    -0.386    -8.26     -       -         -    863,856     49,458  ``r15_eco3.rst``
+   66   7292b86  make signoff, stopped after place   -         -         -       -         -    -           -       ``r15_eco3.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion
@@ -117,4 +120,6 @@ in a clean clone of commit 647f2dc from an empty build folder, whose databases e
 since its database is. Run 42 is ``make eco2-views`` from the working tree that commit a51d68b holds, and runs 43 and
 44 read its database; they are superseded by runs 45 to 47 (62 clusters), whose database ``make eco2-views`` built
 at commit b7c7e12. Runs 46 and 47 read it in checkouts of the commits shown, and run 48 is ``make signoff`` in a clean clone of commit
-6a9f585 from an empty build folder, whose three databases equal runs 30's, 37's and 45's byte for byte. Run 49 is ``make eco2-views`` from an empty build folder on commit 7469678, the build folder of runs 53 to 58; runs 53 and 56 are ``make eco3-views`` in it, run 54 the two reruns of ECO 1's stage within it, whose ``route.odb`` equals run 49's byte for byte, and runs 51 and 59 time one database in both timers in sessions of their own.
+6a9f585 from an empty build folder, whose three databases equal runs 30's, 37's and 45's byte for byte. Run 49 is ``make eco2-views`` from an empty build folder on commit 7469678, the build folder of runs 53 to 58; runs 53 and 56 are ``make eco3-views`` in it, run 54 the two reruns of ECO 1's stage within it, whose ``route.odb`` equals run 49's byte for byte, and runs 51 and 59 time one database in both timers in sessions of their own. Run 63's figures are its global route
+before repair, and run 65's are those of its placements, whose flow figures did not differ; run 65's commit is the
+one that holds the mirror table its last three placements used.

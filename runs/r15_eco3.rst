@@ -1,5 +1,5 @@
 =========================================
-Runs 49 to 64: ECO 3 and release 1.4
+Runs 49 to 67: ECO 3 and release 1.4
 =========================================
 
 1 Runs
@@ -9,7 +9,7 @@ ECO 3 mends the MBIST controller's answer to a request made during a running tes
 moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
 Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
 
-.. table:: Runs 49 to 62 and 64
+.. table:: Runs 49 to 67
 
    ===  ==========================================================  ==========  =====================================
    Run  Command                                                     Time        Result
@@ -37,8 +37,17 @@ Specification). The runs that made and signed it off are listed below. Stages ra
         empty HOME                                                              58 and 60
    62   the same on commit 06b9d41, the flow beside the source      12 min      7 of 7 passed in 717 s, beside run 58
         checks
+   63   ``make signoff`` in a fresh clone of commit e9a6d38, build  52 min      stopped in release 1.1's global route
+        folder empty                                                            (GRT-0232), section 7
    64   the stricter antenna deck on release 1.4's GDS              16 min      one net at 200.46, as in releases 1.1
                                                                                 to 1.3
+   65   release 1.1's placement stage again, seven times, and its   45 min      the mirroring step does not repeat;
+        mirroring step alone on one database, six times                         with the table, release 1.1's
+                                                                                ``place.odb`` each time
+   66   ``make signoff`` in a fresh clone of commit 7292b86, build  6 min       stopped by hand after placement,
+        folder empty                                                            whose mirroring differed
+   67   ``make signoff`` in a fresh clone of commit 2472512, build  running     section 7
+        folder empty
    ===  ==========================================================  ==========  =====================================
 
 Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s
@@ -187,12 +196,59 @@ same single net as on releases 1.1 to 1.3, at two gate shapes of ``_77724_`` (1,
 a cumulative ratio of 200.46 from Metal4 upward against 200, which the sign-off command's notes allow up to 220 with
 this deck. ECO 3 added no net to the report.
 
-7 Failed or unchecked
+7 Clean build
+=============
+
+Run 63 is ``make signoff`` in a fresh clone of commit e9a6d38 whose build folder was empty. It started at 22:27 UTC
+and stopped at 23:47 in release 1.1's global-route stage, in the incremental route of the first repair round:
+
+::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: grt.tcl, 42 GRT-0232
+
+Synthesis, floorplan and their stage hashes equalled run 49's, but ``place.odb`` did not. Its log differs from run
+49's in two lines only, those of ``optimize_mirroring``:
+
+::
+
+   run 49   [INFO DPL-0020] Mirrored 22173 instances   HPWL after 3929811.8 u
+   run 63   [INFO DPL-0020] Mirrored 22171 instances   HPWL after 3929809.0 u
+
+Cell for cell, the two placements differ only in the orientation of ``u_memories.u_coef_1.din_launch[18]`` and
+``[20]``, unmirrored in run 63. Global route before repair then read 0.001 ns apart, the first round's repair
+inserted 2,048 buffers where run 49's inserted 2,044, and its incremental route overflowed.
+
+Run 65 repeated the placement stage from the same floorplan, at eight threads, two or three at once. Of two
+placements with commit e9a6d38's scripts, one wrote run 49's ``place.odb`` (md5 3865afdf), and the other mirrored
+22,173 cells with an HPWL of 3,929,811.4 um after the step. One that wrote the database just before the mirroring
+step mirrored 22,172 cells, and one that ran the step at one thread mirrored 22,173 at 3,929,811.4 um again. The
+mirroring step alone, on the database written before it and read into a fresh session, gave 22,172 cells six times
+out of six, three times at one thread and three at eight. Each differing placement differed from run 49's in one to
+three orientations (``din_launch[18]`` to ``[20]`` of ``u_coef_1``, ``_67539_``). The step's choice for these cells
+therefore follows the session's state, not its inputs or its thread count. Runs 30, 40, 48 and 49 had all given
+release 1.1's placement; of the seven placements of this session whose mirroring step ran unaltered (runs 63 and
+66, and five of run 65 with the three below), one did. Run 66, ``make signoff`` on commit 7292b86, was stopped once its placement had differed too (22,173 cells,
+3,929,811.4 um).
+
+The placement stage now sets every movable cell to the orientation that release 1.1's placement gave it, after the
+mirroring step (``flow/krill_ofe/mirroring.tcl``). The table ``flow/krill_ofe/release_mirrored.txt`` lists the 22,173
+cells that release 1.1 mirrored; ``flow/scripts/write_mirrored.tcl`` wrote it from run 49's ``place.odb``. With it,
+three placements at once set back one, one and two cells and each wrote ``place.odb`` with md5 3865afdf, run 49's.
+Given a table that lists a cell not in the design, the step stops with ``mirroring: 1 listed cells not in the
+design``; a cell left out of the table is set unmirrored.
+
+Run 67 is ``make signoff`` in a fresh clone of commit 2472512 whose build folder was empty, started at 00:17 UTC.
+
+8 Failed or unchecked
 =====================
 
 - Runs 52, 53 and 55 failed or were superseded, as section 2 gives.
-- One ``make signoff`` from an empty build folder with release 1.4 in it was not run: it takes about 4 h 40 min.
-  Runs 49 and 54 to 56 built every stage of the four releases from an empty folder, across commits 7469678 to bcd1daf.
+- Run 63, ``make signoff`` from an empty build folder, stopped in release 1.1's global route, since the placement
+  stage's mirroring step does not repeat (section 7). Runs 49 and 54 to 56 had built every stage of the four
+  releases from an empty folder, across commits 7469678 to bcd1daf.
+- Only the placement stage's mirroring has been seen to vary. The later stages have repeated byte for byte whenever
+  their inputs did (runs 40, 48, 49 and 54), but no run has shown that they always do.
 - Run 49's databases were not compared with runs 30, 37 and 45, since no sums of those were kept.
 - The flow's timer figure comes from the ECO stage and from run 59; ``make signoff`` has no own check that times the
   final database with the kit's library.

@@ -48,9 +48,14 @@ Its runs are recorded in `runs/r15_eco3.rst`:
   passed (lock compared, record 34 of 34 against run 57's rows), in 27 minutes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7 on commit 06b9d41 in 717 s (run 62), with the
   flow beside the source checks; the serial script had taken 1,198 s on a loaded machine (run 61).
-- Not run: one `make signoff` from an empty build folder with release 1.4 in it. Runs 49 to 56 built every stage of
-  all four releases from an empty folder, but across commits 7469678 to bcd1daf, not in one command. Such a run
-  takes about 4 h 40 min and did not fit after ECO 3 was built.
+- Run 63, one `make signoff` from an empty build folder on commit e9a6d38, stopped in release 1.1's global route
+  (GRT-0232). Its placement differed from release 1.1's in the orientation of two flip-flops, because OpenROAD's
+  `optimize_mirroring` chooses a few cells' orientation by the session's state: of seven placements from the same
+  floorplan in runs 63, 65 and 66, one gave release 1.1's. Since commit 2472512 the placement stage sets each
+  movable cell to release 1.1's orientation after that step (`flow/krill_ofe/mirroring.tcl`, with the table
+  `flow/krill_ofe/release_mirrored.txt` that `flow/scripts/write_mirrored.tcl` wrote from release 1.1's placement),
+  and three placements at once then each wrote release 1.1's `place.odb` byte for byte (run 65).
+- Run 67, one `make signoff` from an empty build folder on commit 2472512, is running.
 
 **Release 1.3** (commit 6a9f585) is release 1.2 with ECO 2 (doc/eco2.rst): 62 spare clusters of 12 cells (744 cells)
 in the base layers, 28 in the spine and 17 in each column's channels, every input tied, every cell `dont_touch` and
@@ -66,8 +71,7 @@ On commit 647f2dc (`runs/r13_release12.rst`):
 - Run 40, one `make signoff` in a fresh clone with an empty build folder, built release 1.1 from synthesis to the GDS
   and views, then ECO 1 on its final database beside release 1.1's sign-off, and ended **SIGNOFF PASS** for
   `krill_ofe` (31 passed) and for `krill_ofe_eco1` (32 passed), with the project's own checks passing 8 of 8 on each
-  release. It took 3 h 09 min, against 3 h 44 min for release 1.1 alone in run 30. Both releases' databases and netlists are byte for byte those of runs 30 and 37, so
-  the flow repeats exactly at its fixed thread counts.
+  release. It took 3 h 09 min, against 3 h 44 min for release 1.1 alone in run 30. Both releases' databases and netlists are byte for byte those of runs 30 and 37.
 - Run 38, `signoff run signoff/krill_ofe_eco1.toml --release`, ended **SIGNOFF PASS** with 32 passed (lock compared,
   record check 34 of 34 against run 37's record).
 - Run 39, `signoff run signoff/krill_ofe.toml --release`, ended **SIGNOFF PASS** with 31 passed, so release 1.1 stays
@@ -136,7 +140,12 @@ and 60.
 
 The following stand:
 
-- One `make signoff` from an empty build folder with release 1.4 in it has not been run (see Status).
+- No `make signoff` from an empty build folder has yet passed with release 1.4 in it: run 63 stopped in global
+  route, and run 67 is running (see Status).
+- The placement stage repeats release 1.1's placement only through the mirror table, which holds release 1.1's
+  choices: a change to the RTL or to the placement inputs needs a new table, or the table's removal. The later
+  stages have repeated byte for byte whenever their inputs did (runs 40, 48, 49 and 54), but no run shows that they
+  always do.
 - Sign-off times with the platform's copy of the cell library, whose pin capacitance ranges are collapsed, so its
   setup figure on deep paths is up to about 0.2 ns better than the kit's library gives. Release 1.4 meets both: the
   flow's timer, with the kit's ranges, reads +0.018 ns on ECO 3's last extraction (run 56). That figure comes from
