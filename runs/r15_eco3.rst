@@ -1,5 +1,5 @@
 =========================================
-Runs 49 to 67: ECO 3 and release 1.4
+Runs 49 to 68: ECO 3 and release 1.4
 =========================================
 
 1 Runs
@@ -9,7 +9,7 @@ ECO 3 mends the MBIST controller's answer to a request made during a running tes
 moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
 Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
 
-.. table:: Runs 49 to 67
+.. table:: Runs 49 to 68
 
    ===  ==========================================================  ==========  =====================================
    Run  Command                                                     Time        Result
@@ -46,8 +46,10 @@ Specification). The runs that made and signed it off are listed below. Stages ra
                                                                                 ``place.odb`` each time
    66   ``make signoff`` in a fresh clone of commit 7292b86, build  6 min       stopped by hand after placement,
         folder empty                                                            whose mirroring differed
-   67   ``make signoff`` in a fresh clone of commit 2472512, build  running     section 7
-        folder empty
+   67   ``make signoff`` in a fresh clone of commit 2472512, build  running     all four releases rebuilt byte for
+        folder empty                                                            byte; releases 1.1 to 1.3 SIGNOFF PASS
+   68   ``.ci/run`` in a fresh clone of commit ea61773 with an      8 min       7 of 7 passed in 467 s
+        empty HOME
    ===  ==========================================================  ==========  =====================================
 
 Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s
@@ -239,6 +241,33 @@ Given a table that lists a cell not in the design, the step stops with ``mirrori
 design``; a cell left out of the table is set unmirrored.
 
 Run 67 is ``make signoff`` in a fresh clone of commit 2472512 whose build folder was empty, started at 00:17 UTC.
+Its placement set back three cells (``_67539_``, ``din_launch[17]`` and ``[20]`` of ``u_coef_1``) and wrote
+``place.odb`` with md5 3865afdf. Every later database then equalled run 49's or run 56's byte for byte:
+
+::
+
+   3865afdfc611d30c0c7fc95b76d3b7d1  build/krill_ofe/place.odb
+   149c5463f3520114fb347beb67ff2fb2  build/krill_ofe/cts.odb
+   1d8cde9954792c1ceeb10577209d537b  build/krill_ofe/grt.odb
+   ac3f4729ab9fae3c7230b63629403c1c  build/krill_ofe/route.odb
+   fd8d77d0a49cafdedf99d22bdbcbe531  build/krill_ofe/eco.odb
+   e027734de1b712111a662ae5c1b6de11  build/krill_ofe/final.odb
+   b2d1535c7ad7af5e44866c20ea9a21bb  build/eco1/build/krill_ofe/route.odb
+   cc6bc73ab8f8a9a2b2cab48a7516ddb0  build/eco1/build/krill_ofe/final.odb
+   3ace9c204657b81f447cc237ec4c92bf  build/eco2/build/krill_ofe/final.odb
+   80f8fec12420dc76e550accec44dd358  build/eco3/build/krill_ofe/eco.odb
+   2367d8c5e71e6846eec1eedddf5e8f90  build/eco3/build/krill_ofe/final.odb
+
+The final netlists of the four releases equal theirs too. The GDS files do not, since each record that opens the
+library or a cell holds its date; with those 273 date fields cleared, release 1.1's and release 1.4's GDS equal run
+49's and run 56's. The stages took 46 s (synthesis), 303 s (placement), 199 s (clock tree), 1,671 s (global route),
+2,083 s (detailed route), 1,951 s (ECO rounds) and 72 s (final stage) for release 1.1, 1,277 s for ECO 1's stage,
+1,113 s for ECO 2's and 1,991 s for ECO 3's, the last three beside the sign-off runs. By 04:00 UTC the sign-off runs
+of releases 1.1 to 1.3 had ended SIGNOFF PASS with 31, 32 and 32 passed, and release 1.4's sign-off and the own
+checks were running.
+
+Run 68 is ``.ci/run`` in a fresh clone of commit ea61773 with an empty HOME: 7 of 7 passed in 467 s, during run
+67's global route. Its placement set back two cells and wrote release 1.1's ``place.odb``.
 
 8 Failed or unchecked
 =====================

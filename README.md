@@ -55,7 +55,12 @@ Its runs are recorded in `runs/r15_eco3.rst`:
   movable cell to release 1.1's orientation after that step (`flow/krill_ofe/mirroring.tcl`, with the table
   `flow/krill_ofe/release_mirrored.txt` that `flow/scripts/write_mirrored.tcl` wrote from release 1.1's placement),
   and three placements at once then each wrote release 1.1's `place.odb` byte for byte (run 65).
-- Run 67, one `make signoff` from an empty build folder on commit 2472512, is running.
+- Run 67, one `make signoff` from an empty build folder on commit 2472512, is running. By 04:00 UTC it had rebuilt
+  all four releases: every stage database and netlist of releases 1.1 to 1.4, and ECO 1's `route.odb`, equal those
+  of runs 49 and 56 byte for byte, and the GDS files differ only in their date fields. Its sign-off of releases 1.1
+  to 1.3 ended SIGNOFF PASS (31, 32 and 32 passed). Release 1.4's sign-off and the own checks were still running.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7 on commit ea61773 in 467 s (run 68), with the
+  mirror table in the placement stage.
 
 **Release 1.3** (commit 6a9f585) is release 1.2 with ECO 2 (doc/eco2.rst): 62 spare clusters of 12 cells (744 cells)
 in the base layers, 28 in the spine and 17 in each column's channels, every input tied, every cell `dont_touch` and
