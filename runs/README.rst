@@ -90,7 +90,9 @@ sign-off. Area is standard-cell area without the macros. A dash means the stage 
    64   e9a6d38  ECO 3, stricter antenna deck        -         -         -       -         -    -           -       ``r15_eco3.rst``
    65   2472512  placement repeated, mirror table    -0.386    -8.26     -       -         -    863,856     49,458  ``r15_eco3.rst``
    66   7292b86  make signoff, stopped after place   -         -         -       -         -    -           -       ``r15_eco3.rst``
+   67   2472512  clean build, release 1.4 sign-off   +0.131 S  -         +0.044  -         0    1,010,089   57,046  ``r15_eco3.rst``
    68   ea61773  CI, 7 of 7                          -         -         -       -         -    -           -       ``r15_eco3.rst``
+   69   89011ed  ECO 3, release run                  +0.131 S  -         +0.044  -         0    1,010,089   57,046  ``r15_eco3.rst``
    ===  =======  ==================================  ========  ========  ======  ========  ===  ==========  ======  ===========================
 
 Cells are logic cells at synthesis and placed instances after it. Overflow is the summed overflow of the congestion

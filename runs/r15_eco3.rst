@@ -1,5 +1,5 @@
 =========================================
-Runs 49 to 68: ECO 3 and release 1.4
+Runs 49 to 69: ECO 3 and release 1.4
 =========================================
 
 1 Runs
@@ -9,7 +9,7 @@ ECO 3 mends the MBIST controller's answer to a request made during a running tes
 moves sign-off's supply checks to the specified peak, on release 1.3's routed database (the krill-ofe ECO 3
 Specification). The runs that made and signed it off are listed below. Stages ran at eight threads.
 
-.. table:: Runs 49 to 68
+.. table:: Runs 49 to 69
 
    ===  ==========================================================  ==========  =====================================
    Run  Command                                                     Time        Result
@@ -47,9 +47,11 @@ Specification). The runs that made and signed it off are listed below. Stages ra
    66   ``make signoff`` in a fresh clone of commit 7292b86, build  6 min       stopped by hand after placement,
         folder empty                                                            whose mirroring differed
    67   ``make signoff`` in a fresh clone of commit 2472512, build  running     all four releases rebuilt byte for
-        folder empty                                                            byte; releases 1.1 to 1.3 SIGNOFF PASS
+        folder empty                                                            byte, each SIGNOFF PASS
    68   ``.ci/run`` in a fresh clone of commit ea61773 with an      8 min       7 of 7 passed in 467 s
         empty HOME
+   69   ``signoff run signoff/krill_ofe_eco3.toml --release -j 8``  20 min      SIGNOFF PASS, 32 passed; record 34 of
+        on commit 89011ed, run 67's build folder                                34
    ===  ==========================================================  ==========  =====================================
 
 Run 49 is the build folder that the later runs share. Its stages took 49 s (synthesis), 275 s (placement), 239 s
@@ -264,7 +266,13 @@ library or a cell holds its date; with those 273 date fields cleared, release 1.
 2,083 s (detailed route), 1,951 s (ECO rounds) and 72 s (final stage) for release 1.1, 1,277 s for ECO 1's stage,
 1,113 s for ECO 2's and 1,991 s for ECO 3's, the last three beside the sign-off runs. By 04:00 UTC the sign-off runs
 of releases 1.1 to 1.3 had ended SIGNOFF PASS with 31, 32 and 32 passed, and release 1.4's sign-off and the own
-checks were running.
+checks were running. By 05:56 UTC release 1.4's sign-off had ended SIGNOFF PASS with 32 passed and run 57's figures
+(setup +0.131 ns, hold +0.044 ns, 63.49 mW, IR 0.357%, 365 cells added, 681 nets rerouted), the own checks had
+passed 8 of 8 on releases 1.1 and 1.2 and 9 of 9 on release 1.3, and release 1.4's were running: its MBIST netlist
+simulation had passed at the slow corner and printed the refusal lines of run 58.
+
+Run 69 is ``signoff run signoff/krill_ofe_eco3.toml --release -j 8`` in a clone of commit 89011ed whose build folder
+is run 67's: SIGNOFF PASS with 32 passed, lock compared and record 34 of 34, in 1,186 s, beside run 67's own checks.
 
 Run 68 is ``.ci/run`` in a fresh clone of commit ea61773 with an empty HOME: 7 of 7 passed in 467 s, during run
 67's global route. Its placement set back two cells and wrote release 1.1's ``place.odb``.
