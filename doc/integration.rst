@@ -440,7 +440,9 @@ cells gives them, but for one more load on cluster 0's tie ``spare_0_low_0``, wh
 views of release 1.4 are built by ``make eco3-views`` into ``build/eco3/build/krill_ofe/views``, with the same
 names. Its record run (run 57) ended SIGNOFF PASS with 31 checks passed, with setup +0.131 ns and hold +0.044 ns,
 port skew 0.414 ns against 0.5, and power 63.49 mW in the sweep window, the peak that the supply figures of section
-3 use. Its release run (run 60) ended SIGNOFF PASS with 32 checks passed.
+3 use. Its release run (run 60) ended SIGNOFF PASS with 32 checks passed. Run 67, one ``make signoff`` from an empty
+build folder on commit 2472512, rebuilt all four releases byte for byte and signed off all four, with the project's
+own checks passing on each, and the release run on commit 89011ed (run 69) ended SIGNOFF PASS with 32 checks passed.
 
 Releases 1.1 to 1.3 answer a request made during a running test, after ``trst_n`` or after run was updated to 0,
 with the earlier test's result. A tester of those releases must therefore wait until ``STATUS.MBIST`` is 0, update

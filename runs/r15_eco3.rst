@@ -46,8 +46,8 @@ Specification). The runs that made and signed it off are listed below. Stages ra
                                                                                 ``place.odb`` each time
    66   ``make signoff`` in a fresh clone of commit 7292b86, build  6 min       stopped by hand after placement,
         folder empty                                                            whose mirroring differed
-   67   ``make signoff`` in a fresh clone of commit 2472512, build  running     all four releases rebuilt byte for
-        folder empty                                                            byte, each SIGNOFF PASS
+   67   ``make signoff`` in a fresh clone of commit 2472512, build  5 h 56 min  all four releases rebuilt byte for
+        folder empty                                                            byte, each SIGNOFF PASS, own checks pass
    68   ``.ci/run`` in a fresh clone of commit ea61773 with an      8 min       7 of 7 passed in 467 s
         empty HOME
    69   ``signoff run signoff/krill_ofe_eco3.toml --release -j 8``  20 min      SIGNOFF PASS, 32 passed; record 34 of
@@ -269,7 +269,8 @@ of releases 1.1 to 1.3 had ended SIGNOFF PASS with 31, 32 and 32 passed, and rel
 checks were running. By 05:56 UTC release 1.4's sign-off had ended SIGNOFF PASS with 32 passed and run 57's figures
 (setup +0.131 ns, hold +0.044 ns, 63.49 mW, IR 0.357%, 365 cells added, 681 nets rerouted), the own checks had
 passed 8 of 8 on releases 1.1 and 1.2 and 9 of 9 on release 1.3, and release 1.4's were running: its MBIST netlist
-simulation had passed at the slow corner and printed the refusal lines of run 58.
+simulation had passed at the slow corner and printed the refusal lines of run 58. The run ended with status 0 at
+06:13 UTC (5 h 56 min), release 1.4's own checks passing 9 of 9.
 
 Run 69 is ``signoff run signoff/krill_ofe_eco3.toml --release -j 8`` in a clone of commit 89011ed whose build folder
 is run 67's: SIGNOFF PASS with 32 passed, lock compared and record 34 of 34, in 1,186 s, beside run 67's own checks.

@@ -59,8 +59,7 @@ Its runs are recorded in `runs/r15_eco3.rst`:
   database and final netlist of releases 1.1 to 1.4, and ECO 1's `route.odb`, equal those of runs 49 and 56 byte for
   byte, and the GDS files differ only in their date fields. Its sign-off runs ended **SIGNOFF PASS** for all four
   (31, 32, 32 and 32 passed; release 1.4 with run 57's figures), and the project's own checks passed 8 of 8 on
-  releases 1.1 and 1.2 and 9 of 9 on release 1.3. At 05:56 UTC release 1.4's own checks were still running, their
-  MBIST netlist simulation having passed at the slow corner and running at the fast one.
+  releases 1.1 and 1.2 and 9 of 9 on releases 1.3 and 1.4. It ended with status 0 at 06:13 UTC (5 h 56 min).
 - Run 69, `signoff run signoff/krill_ofe_eco3.toml --release` on commit 89011ed with run 67's build folder, ended
   **SIGNOFF PASS** with 32 passed (lock compared, record 34 of 34), in 20 minutes.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7 on commit ea61773 in 467 s (run 68), with the
@@ -149,8 +148,6 @@ and 60.
 
 The following stand:
 
-- Run 67, the `make signoff` from an empty build folder, had not ended when this was written: release 1.4's own
-  checks were still running (see Status).
 - The placement stage repeats release 1.1's placement only through the mirror table, which holds release 1.1's
   choices: a change to the RTL or to the placement inputs needs a new table, or the table's removal. The later
   stages have repeated byte for byte whenever their inputs did (runs 40, 48, 49 and 54), but no run shows that they
